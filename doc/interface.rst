@@ -43,7 +43,7 @@ both count-min rows, one word per cycle, which takes 512 cycles (the sweep).
      - ignored
      - normal
    * - ``ahb_hreadyout``
-     - low, so a transfer waits
+     - low, so a transfer waits, and one cycle more
      - normal, every register works
      - normal
    * - ``ahb_hresp``
@@ -51,7 +51,10 @@ both count-min rows, one word per cycle, which takes 512 cycles (the sweep).
      - normal
      - normal
 
-A command accepted before a reset receives no response. A transfer presented
+``ahb_hreadyout`` rises on the third rising edge of ``clk`` after ``rst_n``
+rises, one cycle after the synchronized release, and a transfer whose address
+phase is presented before then waits and is then taken. A command accepted
+before a reset receives no response. A transfer presented
 in the cycle that asserts ``rst_n`` may or may not be taken. A completion that
 is ignored is not counted or flagged. SRAM contents are not reset, and the
 sweep clears them. Fills are disabled after every reset until software sets
@@ -328,7 +331,8 @@ A command is taken on a rising edge with ``host_cmd_valid`` and
      - ERROR
      - reserved opcode
 
-Bank and bucket in a response are always those of the key. The way is the way
+Bank and bucket in a response are those of the key, except in an ERROR
+response. The way is the way
 that holds the tag (HIT, MISS with the tag valid, BUSY with the tag valid,
 PRESENT, INVALIDATED) or the victim (INSERTED), and 0 otherwise. Heat is the
 way's 8-bit counter after the command, or 0 where the way field is 0 by the
@@ -346,6 +350,7 @@ Command outcomes
 
 A way is valid when its tag bit ``valid`` is set. An in-flight entry covers an
 extent when it is a host-write or fill entry with the extent's bucket and tag.
+A cancelled fill still covers its extent until its completion returns.
 
 .. list-table:: Lookup, in order of precedence
    :header-rows: 1
@@ -376,7 +381,8 @@ extent when it is a host-write or fill entry with the extent's bucket and tag.
      - REFUSED
      - none
    * - ``CTRL.FILL_EN`` is 0, the bank has untracked writes, the bank's fills
-       hold half of the table, or no promotion credit is left
+       hold half of the table, the table has no free entry, or no promotion
+       credit is left
      - REFUSED
      - none
    * - no way is eligible
@@ -388,11 +394,15 @@ extent when it is a host-write or fill entry with the extent's bucket and tag.
 
 The victim is the lowest-numbered invalid eligible way, else the eligible way
 with the lowest heat, the lower number winning a tie. A way is not eligible
-while a fill entry names it (cancelled or not) or while a host-write entry in
-flight carries that way's tag. On INSERTED the way gets the tag with the valid
+while a fill entry names it (cancelled or not), and a valid way is not eligible
+while a host-write entry carries its tag. On INSERTED the way gets the tag with the valid
 bit, an empty bitmap and heat ``INIT_HEAT``. The previous extent of the way is
-dropped. A fill entry is allocated (lowest free entry, generation incremented)
-and a promotion is issued.
+dropped. A fill entry is allocated and a promotion is issued.
+
+Every entry has a 2-bit generation, which is 0 after reset. A fill takes the
+lowest free entry and increments its generation, and the fill id carries the
+new value, so the first fill of an entry after reset has generation 1. A
+host write takes the lowest free entry and leaves its generation unchanged.
 
 .. list-table:: Invalidate
    :header-rows: 1
@@ -445,7 +455,8 @@ masks are updated in the same way, no entry is allocated, and the write id is
 recorded in that bank's untracked set. A bank with untracked writes refuses
 every insert.
 
-A write end whose id is in its bank's untracked set clears it. Any other write
+A write end whose id is in its bank's untracked set clears it, whatever its
+key. Any other write
 end frees the bank's host-write entry with the same id and key. A write end
 that matches neither sets ``ERRORS.STRAY_END`` and changes nothing else.
 
@@ -517,15 +528,22 @@ Admission
 
 Every MISS offers its key to the miss queue, which holds 8 keys and drops a
 candidate when full (counted in ``ADMIT_DROPS``). While ``CTRL.ADMIT_EN`` is 0
-misses are not offered. The count-min filter takes one candidate a cycle and
-increments two 4-bit counters, saturating at 15. The row 0 counter is counter
+misses are not offered, and keys already queued are still filtered and
+admitted. Misses from one cycle enter the miss queue in bank order, and those that do
+not fit are dropped. The count-min filter takes one candidate a cycle and
+increments two 4-bit counters, saturating at 15. Counter ``n`` of a word is
+bits ``[4n+3:4n]``. The row 0 counter is counter
 ``h[2:0]`` of word ``h[11:3]`` of ``u_cm0``, and the row 1 counter is counter
 ``x[2:0]`` of word ``x[11:3]`` of ``u_cm1``, with ``x = h[41:30] ^ h[23:12]``.
 When the smaller of the two counters after the increment equals
 ``ADMIT_THRESH``, the key enters the admitted queue (4 keys; a full queue
 drops it, counted in ``ADMIT_DROPS``). After every ``HALVE_INTERVAL``
-candidates, a halving pass halves every counter of both rows, one word of each
-a cycle, and the filter takes no candidate during those 512 cycles.
+candidates taken since reset or since the last pass, a halving pass halves
+every counter of both rows, one word of each a cycle, and the filter takes no
+candidate during those 512 cycles. Dropped candidates are not counted towards
+the interval, and writing ``HALVE_INTERVAL`` does not restart the count. A
+counter that stays saturated at 15 admits its key again on every candidate
+when ``ADMIT_THRESH`` is 15.
 
 An admitted key is inserted in its bank as a host insert would be, with the
 lowest priority but one, and gives no host response. It waits for a
@@ -535,9 +553,10 @@ Aging
 -----
 
 While ``CTRL.AGE_EN`` is 1, every ``AGE_INTERVAL`` cycles each bank is given
-one age operation for the bucket after the last one it aged (bucket 0 first
+one age operation (the first within ``AGE_INTERVAL`` cycles of setting
+``AGE_EN``, with the phase otherwise free) for the bucket after the last one it aged (bucket 0 first
 after reset, wrapping after 511). An age operation halves the four heat
-counters of the bucket. It has the lowest priority, and one that is still
+counters of the bucket, invalid ways included. It has the lowest priority, and one that is still
 waiting when the next is due is replaced by the next bucket's.
 
 Ordering
@@ -573,8 +592,10 @@ order (serial equivalence). Within that:
      - the entry is allocated and then freed, no error
    * - AHB write and AHB read of one register, back to back
      - the read returns the written value
-   * - counter increment and AHB read in one cycle
+   * - counter increment in the data phase of an AHB read of that counter
      - the read returns the value before the increment
+   * - error flag raised in the cycle of a write of 1 to its ``ERRORS`` bit
+     - the flag stays set
 
 Registers
 ---------
@@ -643,7 +664,8 @@ reset, during the sweep too.
      - PROMOTIONS
      - RO
      - 0
-     - [31:0] promotions issued on ``prom_cmd``, wrapping
+     - [31:0] promotions taken by the data mover (``prom_cmd`` handshakes),
+       wrapping
    * - 0x030
      - ERRORS
      - W1C
@@ -659,7 +681,15 @@ Bank partition ports
 ``rci_bank`` has the ports below. ``req_*`` come from the crossbar output
 register at the top and are registered at the bank pins (E5). ``rsp_*`` are
 driven from registers at E8. The bank takes one request a cycle and has no
-ready.
+ready. A request's outcome is on ``rsp_*`` three edges after the request
+register loads it. The bank ignores ``req_valid`` until ``rsp_ready`` rises,
+512 cycles after its reset is released. A completion uses only ``req_entry``,
+``req_gen`` and ``req_error`` and takes its bucket and way from the entry. A
+write end ignores ``req_mask``, an age operation uses only ``req_bucket``, and
+``req_refuse`` applies to inserts only. The data fields of ``rsp_*`` hold
+their last value while ``rsp_valid`` is low, and the flags are one-cycle
+pulses. The crossbar's issue-slot rule and holds are required for
+correctness, and the bank relies on them.
 
 .. list-table::
    :header-rows: 1
