@@ -556,8 +556,10 @@ While ``CTRL.AGE_EN`` is 1, every ``AGE_INTERVAL`` cycles each bank is given
 one age operation (the first within ``AGE_INTERVAL`` cycles of setting
 ``AGE_EN``, with the phase otherwise free) for the bucket after the last one it aged (bucket 0 first
 after reset, wrapping after 511). An age operation halves the four heat
-counters of the bucket, invalid ways included. It has the lowest priority, and one that is still
-waiting when the next is due is replaced by the next bucket's.
+counters of the bucket, invalid ways included. It has the lowest priority. An age operation that is
+still waiting when the next is due stays as it is, and the bucket pointer
+moves only when an age operation issues, so no bucket is skipped. Age
+operations are not queued while ``AGE_EN`` is 0.
 
 Ordering
 --------
