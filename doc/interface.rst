@@ -447,7 +447,9 @@ A write covers the sub-blocks from ``lba[7:4]`` to ``lba[7:4] + count - 1``,
 clipped at 15, because a write event stays within one extent. A write end must
 carry the same write id and key as its start. Its count is ignored.
 
-A write start allocates a host-write entry in its bank when one is free. It
+Each bank's in-flight table has ``IFW_DEPTH`` entries, and ``IFW_DEPTH`` is
+32, so fills hold at most 16 entries of a bank. A write start allocates a
+host-write entry in its bank when one is free. It
 clears the covered bits of the bitmap of a valid way that holds the tag, and
 ORs them into the stale mask of every fill in flight on the extent. When the
 bank's table has no free entry, the write is untracked: the bitmap and stale

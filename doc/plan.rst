@@ -172,9 +172,13 @@ Fills may hold at most half of a bank's ``IFW_DEPTH`` entries, so host writes
 always find the other half. A write start that finds no free entry is issued
 as an untracked write and recorded in its bank's untracked set, and the
 bank's inserts are refused until the set is empty again. The write path
-therefore never waits for table space. ``IFW_DEPTH`` is 16 and may be set from
-8 to 32. It sizes the bank more than any other parameter, because every entry
-is compared with every request.
+therefore never waits for table space. ``IFW_DEPTH`` may be set from 8 to 32,
+and it sizes the bank more than any other parameter, because every entry is
+compared with every request. The first synthesis at 16 entries gave 8,410
+cells a bank without ABC buffers (run bank-synth-01), well under the
+estimate of 14,000. Each entry adds about 280 cells, so 32 entries, the
+largest accepted depth, come nearest the estimate, and ``IFW_DEPTH`` is 32
+(run bank-synth-02).
 
 Memories
 --------

@@ -1,6 +1,6 @@
 import collections
 
-IFW_DEPTH = 16
+IFW_DEPTH = 32
 BANKS = 4
 BUCKETS = 512
 WAYS = 4

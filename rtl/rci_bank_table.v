@@ -1,5 +1,5 @@
 module rci_bank_table #(
-    parameter IFW_DEPTH = 16
+    parameter IFW_DEPTH = 32
 ) (
     input  wire        clk,
     input  wire        rst_n,

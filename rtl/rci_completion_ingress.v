@@ -1,7 +1,7 @@
 module rci_completion_ingress #(
-    parameter DEPTH = 16,
-    parameter POINTER_BITS = 4,
-    parameter COUNT_BITS = 5
+    parameter DEPTH = 32,
+    parameter POINTER_BITS = 5,
+    parameter COUNT_BITS = 6
 ) (
     input  wire        clk,
     input  wire        rst_n,

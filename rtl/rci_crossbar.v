@@ -1,6 +1,6 @@
 module rci_crossbar #(
-    parameter IFW_DEPTH = 16,
-    parameter TABLE_BITS = 5
+    parameter IFW_DEPTH = 32,
+    parameter TABLE_BITS = 6
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,6 +1,6 @@
 module rci_crossbar_bank #(
-    parameter IFW_DEPTH = 16,
-    parameter TABLE_BITS = 5,
+    parameter IFW_DEPTH = 32,
+    parameter TABLE_BITS = 6,
     parameter HOST_DEPTH = 6,
     parameter HOST_POINTER_BITS = 3,
     parameter HOST_COUNT_BITS = 3

@@ -31,9 +31,9 @@ module rci_top (
 );
 
     // IFW_DEPTH matches the default of rci_bank and the widths follow it
-    localparam IFW_DEPTH = 16;
-    localparam TABLE_BITS = 5;
-    localparam COMPLETION_POINTER_BITS = 4;
+    localparam IFW_DEPTH = 32;
+    localparam TABLE_BITS = 6;
+    localparam COMPLETION_POINTER_BITS = 5;
 
     wire        rst_sync_n;
     reg         ready;
