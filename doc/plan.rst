@@ -227,8 +227,10 @@ Test
 Full scan is used, with two modes: ``func`` (8.51 ns) and ``shift`` (40 ns).
 ``scan_mode`` holds the clock gates open, bypasses the reset synchronizer and
 disables SRAM access. The top has eight chains, each a top segment followed
-by one of the two chains of one bank, with lockup latches where a chain
-enters or leaves a bank. Chains are balanced within 10%.
+by one of the two chains of one bank, with a lockup latch where a chain
+enters a bank. A chain leaves its bank straight for its ``scan_out`` port, and
+no latch is placed there, because a latch that opens half a period late
+cannot meet the port's 4.3 ns output budget. Chains are balanced within 10%.
 
 Timing budgets
 --------------

@@ -1,0 +1,24 @@
+export DESIGN_NAME = rci_bank
+export RCI_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+include $(RCI_ROOT)/flow/common/config.mk
+
+# synthesis
+export VERILOG_FILES = $(addprefix $(RCI_ROOT)/,$(RCI_BANK_RTL))
+export SDC_FILE = $(RCI_ROOT)/constraints/rci_bank.func.sdc
+
+# floorplan
+export DIE_AREA = 0 0 1168.32 997.92
+export CORE_AREA = 4.8 3.78 1163.52 994.14
+export RCI_ROWS = u_tag0 u_tag1 u_heat u_bitmap
+export RCI_STRIP = 37.8
+export RCI_CHANNEL = 37.8
+export RCI_HALO = 3.84 3.78
+export RCI_PLACEMENT = u_tag0:R0:any u_tag1:R0:any u_heat:R0:any u_bitmap:R0:any
+export RCI_PIN_SIDES = south:*
+export RCI_CLOCK_CORNER = southeast
+export RCI_MIN_UTIL = 56
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.70
+export RCI_SCAN_CHAINS = 2

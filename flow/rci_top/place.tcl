@@ -1,0 +1,104 @@
+source $::env(RCI_FLOW)/common/scan.tcl
+
+# each of the eight chains is a top segment followed by one chain of one
+# bank: scan_in[k] runs through segment k into u_bank(k/2)/scan_in[k%2], and
+# that bank's scan_out[k%2] leaves on scan_out[k]. A lockup latch, open
+# while the clock is low, sits where a chain enters a bank, so that the
+# skew between the levels cannot break hold. A chain leaves its bank only
+# for the scan output, where no flip-flop of this die follows, so it needs
+# no latch there. One would open half a period after the clock edge and
+# could never meet the 4.3 ns budget of scan_out in the functional mode.
+
+proc lockup_latch {name data} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${name}_tie]
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect [port_net clk]
+  [$latch findITerm RESET_B] connect [output_net $tie L_HI]
+  return [list $latch $tie]
+}
+
+proc place_at {insts iterm} {
+  set box [$iterm getBBox]
+  foreach inst $insts {
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# the top flip-flops are split into four groups of equal size, west and east
+# of the median and then north and south of each half's median, so that each
+# group lies near one bank. Each group is walked in columns two rows wide,
+# the far side first and alternately up and down, so that it ends near the
+# bank's inner corner, and every second flip-flop goes to each of the
+# bank's two segments.
+proc by_x {a b} { return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}] }
+proc by_y {a b} { return [expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}] }
+
+set flops [lsort -command by_x [unstitched_flops]]
+set half [expr {[llength $flops] / 2}]
+set west [lsort -command by_y [lrange $flops 0 [expr {$half - 1}]]]
+set east [lsort -command by_y [lrange $flops $half end]]
+set groups [dict create \
+  u_bank0 [lrange $west [expr {[llength $west] / 2}] end] \
+  u_bank1 [lrange $east [expr {[llength $east] / 2}] end] \
+  u_bank2 [lrange $west 0 [expr {[llength $west] / 2 - 1}]] \
+  u_bank3 [lrange $east 0 [expr {[llength $east] / 2 - 1}]]]
+
+set block [ord::get_db_block]
+set column [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bank [$block findInst "u_bank[expr {$chain / 2}]"]
+  set side [expr {$chain % 2}]
+  set group [dict get $groups [$bank getName]]
+
+  set keyed {}
+  foreach inst $group {
+    lassign [$inst getLocation] x y
+    set from_centre [expr {abs($x - $centre)}]
+    set index [expr {1000 - int($from_centre / $column)}]
+    set along [expr {$index % 2 ? $y : 100000000 - $y}]
+    lappend keyed [list [expr {$index * 100000000 + $along}] $inst]
+  }
+  set segment {}
+  set position 0
+  foreach item [lsort -integer -index 0 $keyed] {
+    if {$position % 2 == $side} {
+      lappend segment [lindex $item 1]
+    }
+    incr position
+  }
+
+  set in_port "scan_in\[$chain\]"
+  set out_port "scan_out\[$chain\]"
+  set bank_in [$bank findITerm "scan_in\[$side\]"]
+
+  # the RTL joins scan_in[k] straight to the bank, through the port buffer
+  # once placement has added one. The segment takes the bank's place.
+  set previous [$bank_in getNet]
+  $bank_in disconnect
+  if {[llength [$previous getBTerms]]} {
+    set buffer [port_buffer "scan_in_buffer_$chain" $in_port]
+    [$buffer findITerm A] connect $previous
+    set previous [output_net $buffer X]
+  }
+  foreach inst $segment {
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst Q]
+  }
+
+  set entry [lockup_latch "scan_lockup_in_$chain" $previous]
+  $bank_in connect [output_net [lindex $entry 0] Q]
+  place_at $entry $bank_in
+
+  set out_net [port_net $out_port]
+  remove_driver $out_net
+  set buffer [port_buffer "scan_out_buffer_$chain" $out_port]
+  [$buffer findITerm A] connect [output_net $bank "scan_out\[$side\]"]
+  [$buffer findITerm X] connect $out_net
+  puts "scan: chain $chain from $in_port through [llength $segment] top flip-flops and\
+    [$bank getName] chain $side to $out_port"
+}

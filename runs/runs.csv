@@ -1,0 +1,16 @@
+run,id,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
+first synthesis,bank-synth-01,rci_bank,synth,,,,,,157800,8410,25000b0
+first synthesis,top-synth-01,rci_top,synth,,,,,,601960,30904,0d570e3
+stock placement,bank-place-01,rci_bank,place,-0.659,-104.725,-0.315,,,210233,11316,25000b0
+setup repair and final budgets,bank-place-02,rci_bank,place,0.105,0.000,-0.317,,,209035,11215,25000b0
+grid check on unplaced cells,top-floorplan-01,rci_top,floorplan (stopped at the grid check),,,,,,,,0d570e3
+tied bank outputs,top-place-01,rci_top,place (stopped at the constraint check),,,,,,,,0d570e3
+lockup latches at the scan outputs,top-place-02,rci_top,place,-2.705,-19.431,-0.222,,,775248,38289,0d570e3
+final bank views,top-place-03,rci_top,place,0.003,0.000,-0.214,,,773562,38219,0d570e3
+flipped SRAM,check-floorplan-01,rci_bank,floorplan check (fails as intended),,,,,,,,25000b0
+bad inputs,gates-01,rci_bank,floorplan and place (each stops as intended),,,,,,,,25000b0
+32 table entries,bank-synth-02,rci_bank,synth,,,,,,251480,13445,7b64de1
+32 entries in the old outline,bank-place-03,rci_bank,place (stopped in detailed placement),,,,,,,,7b64de1
+32 table entries,top-synth-02,rci_top,synth,,,,,,637600,32216,7b64de1
+outline for 32 entries,bank-place-04,rci_bank,place,-0.012,-0.012,-0.291,,,332235,17526,7b64de1
+arms for 32 entries,top-place-04,rci_top,place,0.011,0.000,-0.266,,,823894,40183,7b64de1

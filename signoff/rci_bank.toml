@@ -1,0 +1,92 @@
+include = "signoff/rci_bank.limits.toml"
+design = "designs/rci_bank.json"
+patience = 2
+
+[files]
+synth = "build/rci_bank/1_synth.v"
+odb = "build/rci_bank/6_final.odb"
+gds = "build/rci_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rci_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rci_bank.shift.sdc"]
+
+# partition port budgets, measured on the placed top (doc/floorplan.rst)
+[[timing.port]]
+name = ["req_init_heat*"]
+modes = ["func"]
+input_ns = [0.1, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.1, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["func"]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.1, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.1, 5.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.1, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.1, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout"
