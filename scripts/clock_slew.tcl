@@ -1,0 +1,133 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+set constraints [file join $root [expr {[info exists ::env(RCI_CONSTRAINTS)] ? $::env(RCI_CONSTRAINTS) : "constraints"}]]
+
+# clock-path transition limits that the constraints set
+set files [lsort [glob -nocomplain -directory $constraints *.sdc]]
+if {![llength $files]} {
+  puts "clock_slew: FAIL no SDC in $constraints"
+  exit 1
+}
+set limits [dict create]
+foreach path $files {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  regsub -all {\\\n} $text " " text
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[string match "#*" $line] || ![regexp {set_max_transition(.*)$} $line -> arguments]} continue
+    if {![regexp {(^|\s)-clock_path(\s|$)} $arguments]} continue
+    set value ""
+    foreach word [regexp -all -inline {\S+} $arguments] {
+      if {![string match -* $word]} {
+        set value $word
+        break
+      }
+    }
+    if {![string is double -strict $value]} {
+      puts "clock_slew: FAIL cannot read the limit in [file tail $path]: $line"
+      exit 1
+    }
+    set name [file rootname [file tail $path]]
+    if {![dict exists $limits $name] || $value < [dict get $limits $name]} {
+      dict set limits $name $value
+    }
+  }
+}
+
+if {![dict size $limits]} {
+  puts "clock_slew: PASS no SDC sets set_max_transition -clock_path, so there is no clock slew limit of the\
+    project's own to measure ([llength $files] files read: [join [lmap path $files {file tail $path}] {, }])"
+  exit 0
+}
+
+# one session for each level, corner and mode
+if {![info exists ::env(RCI_LEVEL)]} {
+  dict for {name value} $limits {
+    puts "clock_slew: $name.sdc limits clock paths to $value ns"
+  }
+  set failed 0
+  foreach level {rci_bank rci_top} {
+    foreach corner {slow fast} {
+      foreach mode {func shift} {
+        set ::env(RCI_LEVEL) $level
+        set ::env(RCI_CORNER) $corner
+        set ::env(RCI_MODE) $mode
+        if {[catch {exec sta -no_init -exit [info script] 2>@1} output]} {
+          incr failed
+        }
+        puts [join [lsearch -all -inline [split $output "\n"] "clock_slew: *"] "\n"]
+      }
+    }
+  }
+  if {$failed} {
+    puts "clock_slew: FAIL in $failed of 8 sessions"
+    exit 1
+  }
+  puts "clock_slew: PASS at slow and fast, modes func and shift, both levels"
+  exit 0
+}
+
+set level $::env(RCI_LEVEL)
+set corner $::env(RCI_CORNER)
+set mode $::env(RCI_MODE)
+set label "$level $corner $mode"
+if {![dict exists $limits $level.$mode]} {
+  puts "clock_slew: PASS $label: $level.$mode.sdc sets no clock-path limit"
+  exit 0
+}
+set limit [dict get $limits $level.$mode]
+
+set netlist [expr {[info exists ::env(RCI_NETLIST)] ? $::env(RCI_NETLIST) : "$root/build/signoff/$level/layout/final.v"}]
+set spef [expr {[info exists ::env(RCI_SPEF)] ? $::env(RCI_SPEF) : "$root/build/signoff/$level/parasitics/$corner.spef"}]
+set bank_view [expr {[info exists ::env(RCI_BANK_LIB)] ? $::env(RCI_BANK_LIB) : "$root/build/rci_bank/abstract/rci_bank_$corner.lib"}]
+set inputs [list $netlist $spef $constraints/$level.$mode.sdc]
+if {$level eq "rci_top"} {
+  lappend inputs $bank_view
+}
+foreach path $inputs {
+  if {![file readable $path]} {
+    puts "clock_slew: FAIL $label: cannot read $path"
+    exit 1
+  }
+}
+
+source $root/scripts/liberty.tcl
+read_kit_liberty $corner
+if {$level eq "rci_top"} {
+  read_liberty $bank_view
+}
+read_verilog $netlist
+link_design $level
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $constraints/$level.$mode.sdc
+read_spef $spef
+set_propagated_clock [all_clocks]
+
+# every pin of the clock network, from the port to the register, gate and macro pins
+set pins 0
+set over {}
+set worst 0.0
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} continue
+  incr pins
+  set slew [get_property $pin slew_max]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $limit} {
+    lappend over [list $slew [get_full_name $pin]]
+  }
+}
+if {!$pins} {
+  puts "clock_slew: FAIL $label: no clock pins found"
+  exit 1
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+  puts [format "clock_slew: %s: %.3f ns at %s" $label {*}$entry]
+}
+set summary [format "%d clock pins, worst %.3f ns, limit %s ns" $pins $worst $limit]
+if {[llength $over]} {
+  puts "clock_slew: FAIL $label: [llength $over] over the limit, $summary"
+  exit 1
+}
+puts "clock_slew: PASS $label: $summary"
