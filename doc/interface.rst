@@ -60,7 +60,13 @@ is ignored is not counted or flagged. SRAM contents are not reset, and the
 sweep clears them. Fills are disabled after every reset until software sets
 ``CTRL.FILL_EN``, because host writes and promotions that were in flight
 across the reset are unknown to the cleared table. Software sets it once the
-write path and the data mover are idle or have been reset with the engine.
+write path and the data mover are idle or have been reset with the engine,
+which means that every write started before the reset has ended and every
+completion of a promotion taken before the reset has been delivered on
+``prom_cpl``. Generations restart at 0, so a completion from before the reset
+that arrived after ``FILL_EN`` is set could match a new fill. Write ends and
+completions from before the reset that arrive after the sweep are flagged as
+strays (``STRAY_END``, ``STRAY_CPL``) and change nothing else.
 
 Top-level ports
 ---------------
@@ -579,8 +585,13 @@ order (serial equivalence). Within that:
      - executed in acceptance order
    * - two write events to one bank
      - executed in acceptance order
-   * - write event accepted in the same cycle as a host command, or earlier
+   * - write event accepted in the same cycle as a host command, or earlier,
+       on the same bucket
      - the write event takes effect first
+   * - write event accepted in the same cycle as a host command, or earlier,
+       on another bucket of the same bank
+     - order is free, so an insert can take the last free table entry ahead
+       of an older write start, which then goes untracked
    * - host command accepted before a write event
      - order is free
    * - completion and any host command or write event
