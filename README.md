@@ -16,9 +16,12 @@ the placed bank.
 
 ## Targets and results
 
-Figures come from commit 7b64de1 (RTL) and the runs named. Nothing is signed
-off yet: the design has been placed at both levels, and the clock tree,
-routing, GDS and the full sign-off run are still open.
+Figures come from the RTL of commit 7b64de1 and the runs named; the bench
+figures from `signoff run --only design,bench,coverage,mutants` on the
+testbench of this commit's tree. Nothing is signed off: the design has been
+placed at both levels and the bank's clock tree built, and the bank's
+routing, the top's clock tree and routing, GDS, the hand-off views and the
+whole sign-off run are still open. signoff/pending lists each open item.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,6 +33,9 @@ routing, GDS and the full sign-off run are still open.
 | top aspect ratio | at most 1.2 | 1.041 | top-place-04 |
 | plain channel between partitions (north arm) | at most 40 um | 39.36 um | top-place-04 |
 | bank cells, first synthesis (`IFW_DEPTH` 32) | about 14,000 | 13,445 | bank-synth-02 |
+| bench mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | `signoff run --only mutants` |
+| RTL lines / branches covered | 90% / 90% | 100% / 99.7% | `signoff run --only coverage` |
+| protocol models | pass | pass (2.3 M and 22.8 M states) | `make model`, model/README.rst |
 | top cells, first synthesis | about 16,000 | 32,216 | top-synth-02 |
 | routed timing, both corners, flat | closed | not run yet | |
 | static IR drop per rail | within 3% (1.5% a level) | not run yet | |
@@ -38,14 +44,18 @@ routing, GDS and the full sign-off run are still open.
 ## Status
 
 Closed: the specification (doc/plan.rst, doc/interface.rst, doc/floorplan.rst),
-the review table (doc/design_review.rst), the reference model and its recorded
-cases, the full RTL at `IFW_DEPTH` 32, the top-level testbench, the
-constraints for both modes, and the flow through placement at both levels
-with placed timing within 5% of the period.
+the review table (doc/design_review.rst), the two Murphi models, the
+reference model and its recorded cases, the full RTL at `IFW_DEPTH` 32, the
+top-level testbench with its mutant and coverage bars met, the constraints
+for both modes, and the flow through placement at both levels with placed
+timing within 5% of the period.
 
-Open: the clock trees, routing, GDS and hand-off views, scan chain
-stitching checks, flat timing across both levels, the project's own sign-off
-scripts, and `make signoff`. The top is about twice the cell estimate of the
+Open: the bank's global routing, which overflowed in its first attempts
+(runs/), the top's clock tree and routing, GDS and hand-off views, flat
+timing with extracted parasitics, and `make signoff`. The project's own
+sign-off scripts exist (scripts/) and have run on the placed databases
+only. The flow leaves `scan_mode` unbuffered at both levels, which the flat
+timing estimate shows as a slow-corner miss. The top is about twice the cell estimate of the
 requirements (doc/floorplan.rst gives the breakdown). Items that fail are
 listed in signoff/pending with their figures.
 
