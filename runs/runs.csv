@@ -14,3 +14,4 @@ bad inputs,gates-01,rci_bank,floorplan and place (each stops as intended),,,,,,,
 32 table entries,top-synth-02,rci_top,synth,,,,,,637600,32216,7b64de1
 outline for 32 entries,bank-place-04,rci_bank,place,-0.012,-0.012,-0.291,,,332235,17526,7b64de1
 arms for 32 entries,top-place-04,rci_top,place,0.011,0.000,-0.266,,,823894,40183,7b64de1
+first global routing,bank-route-01,rci_bank,global route (overflow),0.056,0.000,0.050,5556,,362005,18857,uncommitted flow

@@ -19,8 +19,8 @@ the placed bank.
 Figures come from the RTL of commit 7b64de1 and the runs named; the bench
 figures from `signoff run --only design,bench,coverage,mutants` on the
 testbench of this commit's tree. Nothing is signed off: the design has been
-placed at both levels and the bank's clock tree built, and the bank's
-routing, the top's clock tree and routing, GDS, the hand-off views and the
+placed at both levels, and the bank's clock tree and routing
+(run bank-route-01 overflowed at global routing), the top's clock tree and routing, GDS, the hand-off views and the
 whole sign-off run are still open. signoff/pending lists each open item.
 
 | target | specification | measured | run |
@@ -50,8 +50,9 @@ top-level testbench with its mutant and coverage bars met, the constraints
 for both modes, and the flow through placement at both levels with placed
 timing within 5% of the period.
 
-Open: the bank's global routing, which overflowed in its first attempts
-(runs/), the top's clock tree and routing, GDS and hand-off views, flat
+Open: the bank's clock tree and global routing, which overflowed in its
+first attempts (run bank-route-01, made with flow scripts not yet committed),
+the top's clock tree and routing, GDS and hand-off views, flat
 timing with extracted parasitics, and `make signoff`. The project's own
 sign-off scripts exist (scripts/) and have run on the placed databases
 only. The flow leaves `scan_mode` unbuffered at both levels, which the flat
