@@ -6,12 +6,14 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export RCI_ROOT := $(CURDIR)
 
-# every tool run is pinned to this thread count, so that placement repeats.
-THREADS := 8
+# every tool run of a level is pinned to its thread count, so that
+# placement repeats. The two counts fit the machine when both levels run.
+THREADS_rci_bank := 8
+THREADS_rci_top := 6
 
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(RCI_ROOT)/flow/$(1)/config.mk \
-	WORK_HOME=$(RCI_ROOT)/build/$(1)/orfs NUM_CORES=$(THREADS)
+	WORK_HOME=$(RCI_ROOT)/build/$(1)/orfs NUM_CORES=$(THREADS_$(1))
 RUN = $(call ORFS,$(1)) run RUN_SCRIPT=$(RCI_ROOT)/$(2) RUN_LOG_NAME_STEM=$(3)
 RESULTS = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
@@ -25,9 +27,18 @@ FLOORPLAN_INPUTS = flow/common/tracks.tcl flow/common/fastroute.tcl \
 	flow/common/tapcell.tcl flow/common/scan.tcl flow/common/macros.tcl \
 	flow/common/pdn.tcl flow/common/check_pdn.tcl flow/$(1)/floorplan.tcl \
 	flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/scan.tcl
-PLACE_INPUTS = flow/common/check_sdc.tcl flow/common/session.tcl \
+PLACE_INPUTS = flow/common/check_sdc.tcl flow/common/session.tcl flow/common/repair.tcl \
 	flow/common/detail_place.tcl flow/common/report_place.tcl flow/$(1)/place.tcl \
-	constraints/$(1).shift.sdc
+	constraints/$(1).shift.sdc $(wildcard flow/$(1)/rows.tcl flow/$(1)/pre_place.tcl \
+	flow/$(1)/detail_place.tcl)
+CTS_INPUTS = flow/common/clock.tcl flow/common/report_timing.tcl flow/$(1)/pre_cts.tcl \
+	flow/$(1)/cts.tcl
+ROUTE_INPUTS = flow/common/port_buffers.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/post_global_route.tcl)
+FINAL_INPUTS = $(wildcard flow/$(1)/eco.tcl)
+
+# global routing must end without overflow, which the router checks, and
+# with slack above these floors before detailed routing starts.
+GRT_FLOORS = RCI_SETUP_FLOOR=-0.1 RCI_HOLD_FLOOR=0.0
 
 # a stage reruns when the digest of its inputs changes. The digest file is
 # rewritten only then, so a fresh checkout with new file dates reruns nothing.
@@ -66,6 +77,56 @@ build/$(1)/place.done: build/$(1)/place.sum
 		RCI_ODB=$(RCI_ROOT)/build/$(1)/3_place.odb RCI_REPORT=$(RCI_ROOT)/build/$(1)/3_place.rpt
 	touch $$@
 
+build/$(1)/cts.sum: build/$(1)/place.done FORCE
+	$$(call digest,build/$(1)/place.sum $(CTS_INPUTS))
+
+build/$(1)/cts.done: build/$(1)/cts.sum
+	$(call ORFS,$(1)) do-cts
+	cp $(call RESULTS,$(1))/4_cts.odb build/$(1)/4_cts.odb
+	cp $(call RESULTS,$(1))/4_cts.sdc build/$(1)/4_cts.sdc
+	$(call RUN,$(1),flow/common/report_timing.tcl,4_report) RCI_PARASITICS=placement \
+		RCI_ODB=$(RCI_ROOT)/build/$(1)/4_cts.odb RCI_REPORT=$(RCI_ROOT)/build/$(1)/4_cts.rpt
+	touch $$@
+
+build/$(1)/route.sum: build/$(1)/cts.done FORCE
+	$$(call digest,build/$(1)/cts.sum $(ROUTE_INPUTS))
+
+build/$(1)/route.done: build/$(1)/route.sum
+	$(call ORFS,$(1)) do-5_1_grt
+	$(call RUN,$(1),flow/common/report_timing.tcl,5_1_report) RCI_PARASITICS=global_routing \
+		RCI_ODB=$(RCI_ROOT)/$(call RESULTS,$(1))/5_1_grt.odb \
+		RCI_REPORT=$(RCI_ROOT)/build/$(1)/5_1_grt.rpt $(GRT_FLOORS)
+	$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call RESULTS,$(1))/5_route.odb build/$(1)/5_route.odb
+	cp $(call RESULTS,$(1))/5_route.sdc build/$(1)/5_route.sdc
+	touch $$@
+
+build/$(1)/final.sum: build/$(1)/route.done FORCE
+	$$(call digest,build/$(1)/route.sum $(FINAL_INPUTS))
+
+build/$(1)/final.done: build/$(1)/final.sum
+	$(call ORFS,$(1)) do-finish
+	$(call ORFS,$(1)) do-gds
+	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
+		cp $(call RESULTS,$(1))/$$$$file build/$(1)/$$$$file; \
+	done
+	$(call RUN,$(1),flow/common/report_timing.tcl,6_report_timing) RCI_PARASITICS=extracted \
+		RCI_ODB=$(RCI_ROOT)/build/$(1)/6_final.odb RCI_SPEF=$(RCI_ROOT)/build/$(1)/6_final.spef \
+		RCI_REPORT=$(RCI_ROOT)/build/$(1)/6_final.rpt
+	touch $$@
+
+# abstract and timing views of the routed level, one corner a session
+build/$(1)/views.sum: build/$(1)/final.done FORCE
+	$$(call digest,build/$(1)/final.sum flow/common/abstract.tcl)
+
+build/$(1)/views.done: build/$(1)/views.sum
+	for corner in slow typ fast; do \
+		$(call RUN,$(1),flow/common/abstract.tcl,abstract_$$$$corner) CORNERS=$$$$corner \
+			RCI_ODB=$(RCI_ROOT)/build/$(1)/6_final.odb RCI_SPEF=$(RCI_ROOT)/build/$(1)/6_final.spef \
+			RCI_VIEWS=$(RCI_ROOT)/build/$(1)/abstract; \
+	done
+	touch $$@
+
 build/$(1)/check.sum: build/$(1)/place.done FORCE
 	$$(call digest,build/$(1)/place.sum scripts/check_floorplan.tcl)
 
@@ -77,8 +138,9 @@ endef
 
 .PHONY: help
 help:
-	@echo "bank-synth bank-floorplan bank-place bank-check bank-abstract"
-	@echo "top-synth top-floorplan top-place top-check"
+	@echo "bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final bank-views bank-placed-views"
+	@echo "top-synth top-floorplan top-place top-check top-cts top-route top-final top-views"
+	@echo "views: hand-off views of both levels in build/handoff"
 	@echo "ci-flow ci model images"
 
 # rci_bank
@@ -90,44 +152,75 @@ build/rci_bank/floorplan.sum: build/rci_bank/synth.done FORCE
 
 $(eval $(call level,rci_bank))
 
-# views of the placed bank for the top, one corner per session
-build/rci_bank/abstract.sum: build/rci_bank/place.done FORCE
-	$(call digest,build/rci_bank/place.sum flow/common/abstract.tcl)
-
-build/rci_bank/abstract.done: build/rci_bank/abstract.sum
-	for corner in slow typ fast; do \
-		$(call RUN,rci_bank,flow/common/abstract.tcl,abstract_$$corner) CORNERS=$$corner \
-			RCI_ODB=$(RCI_ROOT)/build/rci_bank/3_place.odb \
-			RCI_VIEWS=$(RCI_ROOT)/build/rci_bank/abstract; \
-	done
-	touch $@
-
-.PHONY: bank-synth bank-floorplan bank-place bank-check bank-abstract
+.PHONY: bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final \
+	bank-views
 bank-synth: build/rci_bank/synth.done
 bank-floorplan: build/rci_bank/floorplan.done
 bank-place: build/rci_bank/place.done
+bank-cts: build/rci_bank/cts.done
+bank-route: build/rci_bank/route.done
+bank-final: build/rci_bank/final.done
 bank-check: build/rci_bank/check.done
-bank-abstract: build/rci_bank/abstract.done
+bank-views: build/rci_bank/views.done
+
+# views of the placed bank, which continuous integration writes before any
+# routing exists
+build/rci_bank/placed_views.sum: build/rci_bank/place.done FORCE
+	$(call digest,build/rci_bank/place.sum flow/common/abstract.tcl)
+
+build/rci_bank/placed_views.done: build/rci_bank/placed_views.sum
+	for corner in slow typ fast; do \
+		$(call RUN,rci_bank,flow/common/abstract.tcl,placed_abstract_$$corner) CORNERS=$$corner \
+			RCI_ODB=$(RCI_ROOT)/build/rci_bank/3_place.odb \
+			RCI_VIEWS=$(RCI_ROOT)/build/rci_bank/placed_abstract; \
+	done
+	touch $@
+
+.PHONY: bank-placed-views
+bank-placed-views: build/rci_bank/placed_views.done
 
 # rci_top
 build/rci_top/synth.sum: FORCE
 	$(call digest,$(RCI_TOP_RTL) $(call SYNTH_INPUTS,rci_top) flow/rci_top/synth.tcl)
 
-build/rci_top/floorplan.sum: build/rci_top/synth.done build/rci_bank/abstract.done FORCE
-	$(call digest,build/rci_top/synth.sum build/rci_bank/abstract.sum \
+build/rci_top/floorplan.sum: build/rci_top/synth.done build/rci_bank/views.done FORCE
+	$(call digest,build/rci_top/synth.sum build/rci_bank/views.sum \
 		$(call FLOORPLAN_INPUTS,rci_top))
 
 $(eval $(call level,rci_top))
 
-.PHONY: top-synth top-floorplan top-place top-check
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-views
 top-synth: build/rci_top/synth.done
 top-floorplan: build/rci_top/floorplan.done
 top-place: build/rci_top/place.done
 top-check: build/rci_top/check.done
+top-cts: build/rci_top/cts.done
+top-route: build/rci_top/route.done
+top-final: build/rci_top/final.done
+top-views: build/rci_top/views.done
 
-# pictures of the placed levels
-.PHONY: images
-images: build/rci_bank/place.done build/rci_top/place.done
+# hand-off views of both levels
+.PHONY: views
+views: build/rci_bank/views.done build/rci_top/views.done
+	mkdir -p build/handoff
+	for level in rci_bank rci_top; do \
+		cp build/$$level/6_final.gds build/handoff/$$level.gds; \
+		cp build/$$level/6_final.v build/handoff/$$level.v; \
+		cp build/$$level/6_final.spef build/handoff/$$level.spef; \
+		cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib build/handoff/; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/handoff/; \
+	done
+
+# pictures of the routed levels, and of the placed ones
+.PHONY: images placed-images
+images: build/rci_bank/final.done build/rci_top/final.done
+	export QT_QPA_PLATFORM=offscreen; for level in rci_bank rci_top; do \
+		$(call RUN,$$level,flow/common/image.tcl,image) \
+			RCI_ODB=$(RCI_ROOT)/build/$$level/6_final.odb \
+			RCI_IMAGE=$(RCI_ROOT)/runs/$$level.png; \
+	done
+
+placed-images: build/rci_bank/place.done build/rci_top/place.done
 	export QT_QPA_PLATFORM=offscreen; for level in rci_bank rci_top; do \
 		$(call RUN,$$level,flow/common/image.tcl,image) \
 			RCI_ODB=$(RCI_ROOT)/build/$$level/3_place.odb \

@@ -17,7 +17,13 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports scan_mode]
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the top's timing views leave out the clock driver, because
+# write_timing_model would add its delay to every arc of the view.
+if {[info exists ::rci_timing_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [get_ports {host_cmd_ready host_rsp_*}]
 set_load 0.020 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp wr_evt_ready prom_cmd_valid prom_cmd_data* scan_out*}]
 

@@ -39,7 +39,7 @@ step top-function signoff_step top-function signoff/rci_top.toml --only lock,des
 step bank-function signoff_step bank-function signoff/rci_bank.toml --only lock,design,bench -j 12 --out build/ci/bank-function
 step bank-flow make ci-flow
 step bank-early signoff_step bank-early signoff/rci_bank.toml --early build/rci_bank/3_place.odb --out build/ci/bank-early
-step bank-views make bank-abstract
+step bank-views make bank-placed-views
 step top-synth make top-synth
 step top-early signoff_step top-early signoff/rci_top.toml --early build/rci_top/1_synth.v --out build/ci/top-early
 

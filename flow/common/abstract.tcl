@@ -7,11 +7,29 @@ set views $::env(RCI_VIEWS)
 set view $views/$::env(DESIGN_NAME)_$corner.lib
 file mkdir $views
 
+# a routed level is timed with its tree and its extracted wires, a placed
+# one with ideal clocks
 open_level $::env(RCI_ODB)
 set ::rci_timing_views 1
+if {[info exists ::env(RCI_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(RCI_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
-estimate_parasitics -placement
+if {[info exists ::env(RCI_SPEF)]} {
+  read_spef $::env(RCI_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
+
+# The view's arcs carry the level's own clock tree. Its mean arrival at the
+# registers is written beside the view, so that the next level can clock
+# the block that much ahead of its own registers.
+if {[info exists ::env(RCI_SPEF)]} {
+  set file [open $views/$::env(DESIGN_NAME)_$corner.latency w]
+  puts $file [format %.3f [mean_clock_arrival clk]]
+  close $file
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) $view
 if {$corner eq "slow"} {

@@ -40,11 +40,14 @@ export POST_DETAIL_PLACE_TCL = $(RCI_FLOW)/common/detail_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# clock tree, later stages
+# clock tree
+# The tree builder picks the largest buffer alone unless given a list.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RCI_FLOW)/$(DESIGN_NAME)/cts.tcl
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing and fill, later stages

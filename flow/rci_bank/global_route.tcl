@@ -1,0 +1,47 @@
+source $::env(RCI_FLOW)/rci_bank/rows.tcl
+source $::env(RCI_FLOW)/common/port_buffers.tcl
+
+# repairs that need the row buffers free
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match row_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+buffer_case_port scan_mode 0 sg13g2_buf_4
+split_clock_fanout 8
+
+# nets that the repairs since placement split across a row
+buffer_crossing_nets
+detailed_placement
+
+# The repair after global routing stops on a kept cell among the loads, so
+# the row buffers are released. It can then take a few out again, which the
+# incremental routing follows.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match row_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
+# The global router blocks the layer above a macro's highest obstruction,
+# so it takes Metal5 over the SRAMs as full, although only Metal1 to Metal4
+# are obstructed there. The SRAMs are therefore typed as core cells while
+# the router plans, and as blocks again before the database is written.
+# check_placement rejects a core cell outside the rows, so antennas are
+# repaired after routing, once the type is restored.
+set ::sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch -exact $::sram_masters $master] < 0} {
+    lappend ::sram_masters $master
+    $master setType CORE
+  }
+}
+
+# Every wire along a row passes the mouth of its channel, and the channels
+# are ten rows high, so the bank plans with less held back for detailed
+# routing than the other levels.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05

@@ -1,0 +1,2 @@
+source $::env(RCI_FLOW)/rci_bank/rows.tcl
+block_channels
