@@ -33,12 +33,14 @@ PLACE_INPUTS = flow/common/check_sdc.tcl flow/common/session.tcl flow/common/rep
 	flow/$(1)/detail_place.tcl)
 CTS_INPUTS = flow/common/clock.tcl flow/common/report_timing.tcl flow/$(1)/pre_cts.tcl \
 	flow/$(1)/cts.tcl
-ROUTE_INPUTS = flow/common/port_buffers.tcl $(wildcard flow/$(1)/global_route.tcl flow/$(1)/post_global_route.tcl)
+ROUTE_INPUTS = flow/common/port_buffers.tcl $(wildcard flow/$(1)/global_route.tcl \
+	flow/$(1)/post_global_route.tcl flow/$(1)/pre_detail_route.tcl)
 FINAL_INPUTS = $(wildcard flow/$(1)/eco.tcl)
 
 # global routing must end without overflow, which the router checks, and
-# with slack above these floors before detailed routing starts.
-GRT_FLOORS = RCI_SETUP_FLOOR=-0.1 RCI_HOLD_FLOOR=0.0
+# with slack above these floors before detailed routing starts. Setup at
+# global routing reads a few tenths worse than after extraction.
+GRT_FLOORS = RCI_SETUP_FLOOR=-0.25 RCI_HOLD_FLOOR=0.0
 
 # a stage reruns when the digest of its inputs changes. The digest file is
 # rewritten only then, so a fresh checkout with new file dates reruns nothing.
@@ -141,6 +143,8 @@ help:
 	@echo "bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final bank-views bank-placed-views"
 	@echo "top-synth top-floorplan top-place top-check top-cts top-route top-final top-views"
 	@echo "views: hand-off views of both levels in build/handoff"
+	@echo "signoff check-faults check-flat-timing check-four-state check-scan-shift check-tm2"
+	@echo "check-clock-slew check-ir check-floorplan-targets check-latency"
 	@echo "ci-flow ci model images"
 
 # rci_bank
@@ -226,6 +230,9 @@ placed-images: build/rci_bank/place.done build/rci_top/place.done
 			RCI_ODB=$(RCI_ROOT)/build/$$level/3_place.odb \
 			RCI_IMAGE=$(RCI_ROOT)/runs/$$level.placed.png; \
 	done
+
+# sign-off of both levels and the project's own checks
+#INCLUDE_PLACEHOLDER
 
 # continuous integration
 .PHONY: ci-flow ci model

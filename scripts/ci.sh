@@ -35,7 +35,7 @@ signoff_step() {
 }
 
 step reference-model python3 -m unittest discover -s model -p 'test_*.py'
-step top-function signoff_step top-function signoff/rci_top.toml --only lock,design,bench,mutants -j 12 --out build/ci/top-function
+step top-function signoff_step top-function signoff/rci_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/top-function
 step bank-function signoff_step bank-function signoff/rci_bank.toml --only lock,design,bench -j 12 --out build/ci/bank-function
 step bank-flow make ci-flow
 step bank-early signoff_step bank-early signoff/rci_bank.toml --early build/rci_bank/3_place.odb --out build/ci/bank-early

@@ -36,5 +36,8 @@ export RCI_SRAM_LEAF_CELL = sg13g2_buf_8
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(RCI_FLOW)/rci_bank/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RCI_FLOW)/rci_bank/post_global_route.tcl
+
+# detailed route
+export PRE_DETAIL_ROUTE_TCL = $(RCI_FLOW)/rci_bank/pre_detail_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose

@@ -32,10 +32,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 set ::sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [lsearch -exact $::sram_masters $master] < 0} {
+  if {![$master isBlock]} continue
+  if {[lsearch -exact $::sram_masters $master] < 0} {
     lappend ::sram_masters $master
     $master setType CORE
   }
+
+  # As a core cell the SRAM no longer keeps the router off the gaps between
+  # its upright Metal4 supply pins, and wires planned there short to them.
+  # Metal4 over each SRAM is therefore blocked outright. The Metal5 tracks
+  # just inside the pin edge are blocked too, because a wire there drops to
+  # the channel through the supply pins.
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer Metal4] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer Metal5] \
+    [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + 10000}]
 }
 
 # Every wire along a row passes the mouth of its channel, and the channels
