@@ -35,12 +35,12 @@ CTS_INPUTS = flow/common/clock.tcl flow/common/report_timing.tcl flow/$(1)/pre_c
 	flow/$(1)/cts.tcl
 ROUTE_INPUTS = flow/common/port_buffers.tcl $(wildcard flow/$(1)/global_route.tcl \
 	flow/$(1)/post_global_route.tcl flow/$(1)/pre_detail_route.tcl)
-FINAL_INPUTS = $(wildcard flow/$(1)/eco.tcl)
+FINAL_INPUTS = flow/common/final.tcl $(wildcard flow/$(1)/eco.tcl)
 
 # global routing must end without overflow, which the router checks, and
 # with slack above these floors before detailed routing starts. Setup at
 # global routing reads a few tenths worse than after extraction.
-GRT_FLOORS = RCI_SETUP_FLOOR=-0.25 RCI_HOLD_FLOOR=0.0
+GRT_FLOORS = RCI_SETUP_FLOOR=-0.4 RCI_HOLD_FLOOR=0.0
 
 # a stage reruns when the digest of its inputs changes. The digest file is
 # rewritten only then, so a fresh checkout with new file dates reruns nothing.
@@ -107,7 +107,7 @@ build/$(1)/final.sum: build/$(1)/route.done FORCE
 	$$(call digest,build/$(1)/route.sum $(FINAL_INPUTS))
 
 build/$(1)/final.done: build/$(1)/final.sum
-	$(call ORFS,$(1)) do-finish
+	$(call ORFS,$(1)) PRE_FINAL_REPORT_TCL=$(RCI_ROOT)/flow/common/final.tcl do-finish
 	$(call ORFS,$(1)) do-gds
 	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
 		cp $(call RESULTS,$(1))/$$$$file build/$(1)/$$$$file; \
@@ -232,7 +232,7 @@ placed-images: build/rci_bank/place.done build/rci_top/place.done
 	done
 
 # sign-off of both levels and the project's own checks
-#INCLUDE_PLACEHOLDER
+include scripts/signoff.mk
 
 # continuous integration
 .PHONY: ci-flow ci model

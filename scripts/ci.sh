@@ -35,6 +35,7 @@ signoff_step() {
 }
 
 step reference-model python3 -m unittest discover -s model -p 'test_*.py'
+step own-faults make check-faults
 step top-function signoff_step top-function signoff/rci_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/top-function
 step bank-function signoff_step bank-function signoff/rci_bank.toml --only lock,design,bench -j 12 --out build/ci/bank-function
 step bank-flow make ci-flow

@@ -1,5 +1,6 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
-set constraints [file join $root [expr {[info exists ::env(RCI_CONSTRAINTS)] ? $::env(RCI_CONSTRAINTS) : "constraints"}]]
+set folder [expr {[info exists ::env(RCI_CONSTRAINTS)] ? $::env(RCI_CONSTRAINTS) : "constraints"}]
+set constraints [file join $root $folder]
 
 # clock-path transition limits that the constraints set
 set files [lsort [glob -nocomplain -directory $constraints *.sdc]]
@@ -36,35 +37,42 @@ foreach path $files {
 }
 
 if {![dict size $limits]} {
-  puts "clock_slew: PASS no SDC sets set_max_transition -clock_path, so there is no clock slew limit of the\
-    project's own to measure ([llength $files] files read: [join [lmap path $files {file tail $path}] {, }])"
+  puts "clock_slew: PASS not applicable, because no SDC in $folder sets set_max_transition -clock_path\
+    ([join [lmap path $files {file tail $path}] {, }])"
   exit 0
 }
 
 # one session for each level, corner and mode
+set levels [expr {[info exists ::env(RCI_LEVELS)] ? $::env(RCI_LEVELS) : {rci_bank rci_top}}]
 if {![info exists ::env(RCI_LEVEL)]} {
   dict for {name value} $limits {
     puts "clock_slew: $name.sdc limits clock paths to $value ns"
   }
   set failed 0
-  foreach level {rci_bank rci_top} {
+  set sessions 0
+  foreach level $levels {
     foreach corner {slow fast} {
       foreach mode {func shift} {
         set ::env(RCI_LEVEL) $level
         set ::env(RCI_CORNER) $corner
         set ::env(RCI_MODE) $mode
+        incr sessions
         if {[catch {exec sta -no_init -exit [info script] 2>@1} output]} {
           incr failed
         }
-        puts [join [lsearch -all -inline [split $output "\n"] "clock_slew: *"] "\n"]
+        set lines [lsearch -all -inline [split $output "\n"] "clock_slew: *"]
+        if {![llength $lines]} {
+          set lines [list "clock_slew: $level $corner $mode stopped: [lindex [split $output \n] end]"]
+        }
+        puts [join $lines "\n"]
       }
     }
   }
   if {$failed} {
-    puts "clock_slew: FAIL in $failed of 8 sessions"
+    puts "clock_slew: FAIL in $failed of $sessions sessions ([join $levels {, }])"
     exit 1
   }
-  puts "clock_slew: PASS at slow and fast, modes func and shift, both levels"
+  puts "clock_slew: PASS at slow and fast, func and shift ([join $levels {, }])"
   exit 0
 }
 
@@ -79,9 +87,12 @@ if {![dict exists $limits $level.$mode]} {
 set limit [dict get $limits $level.$mode]
 
 set netlist [expr {[info exists ::env(RCI_NETLIST)] ? $::env(RCI_NETLIST) : "$root/build/signoff/$level/layout/final.v"}]
-set spef [expr {[info exists ::env(RCI_SPEF)] ? $::env(RCI_SPEF) : "$root/build/signoff/$level/parasitics/$corner.spef"}]
+set spef [expr {[info exists ::env(RCI_SPEF)] ? $::env(RCI_SPEF) : "$root/build/signoff/$level/parasitics/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef"}]
 set bank_view [expr {[info exists ::env(RCI_BANK_LIB)] ? $::env(RCI_BANK_LIB) : "$root/build/rci_bank/abstract/rci_bank_$corner.lib"}]
-set inputs [list $netlist $spef $constraints/$level.$mode.sdc]
+set inputs [list $netlist $constraints/$level.$mode.sdc]
+if {$spef ne ""} {
+  lappend inputs $spef
+}
 if {$level eq "rci_top"} {
   lappend inputs $bank_view
 }
@@ -99,11 +110,19 @@ if {$level eq "rci_top"} {
 }
 read_verilog $netlist
 link_design $level
-read_spef $spef
+proc read_parasitics {path} {
+  if {$path eq ""} return
+  sta::set_path_divider [lindex [exec grep -m 1 {^\*DIVIDER} $path] 1]
+  read_spef $path
+  sta::set_path_divider /
+}
+
+read_parasitics $spef
 set ::clock_tree_built 1
 read_sdc $constraints/$level.$mode.sdc
-read_spef $spef
+read_parasitics $spef
 set_propagated_clock [all_clocks]
+puts "clock_slew: $label: [file tail $netlist], parasitics [expr {$spef eq "" ? "none" : [file tail $spef]}]"
 
 # every pin of the clock network, from the port to the register, gate and macro pins
 set pins 0

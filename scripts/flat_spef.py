@@ -85,7 +85,15 @@ def split_node(node):
 
 def units(header):
     return {line.split()[0]: line for line in header
-            if line.split()[0] in ("*DIVIDER", "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT")}
+            if line.split()[0] in ("*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT")}
+
+
+def divider(header):
+    for line in header:
+        tokens = line.split()
+        if tokens[0] == "*DIVIDER" and len(tokens) == 2:
+            return tokens[1]
+    raise SpefError("no *DIVIDER in the header")
 
 
 def write_net(out, name, cap, conn, cap_lines, res_lines):
@@ -111,6 +119,17 @@ def main():
     block_header, _, block_nets = read_spef(block_path)
     if units(top_header) != units(block_header):
         raise SpefError(f"{top_path} and {block_path} differ in units or delimiters")
+
+    # Names below an instance take the top's divider. The extractor switches
+    # to | when flat names hold slashes, so the block's own names escape it.
+    top_divider = divider(top_header)
+    block_divider = divider(block_header)
+    escape = re.compile(r"(?<!\\)" + re.escape(top_divider)) if top_divider != block_divider else None
+
+    def inner(instance, name):
+        if escape:
+            name = escape.sub("\\\\" + top_divider, name)
+        return f"{instance}{top_divider}{name}"
 
     # block port nets by port name, and the top net on each block pin
     block_names = {net["name"] for net in block_nets}
@@ -138,13 +157,13 @@ def main():
     def block_node(instance, offset, node, owner):
         prefix, suffix = split_node(node)
         if suffix is None:
-            return junctions.get((instance, node), f"{instance}/{owner['name']}:90000000")
+            return junctions.get((instance, node), f"{inner(instance, owner['name'])}:90000000")
         if prefix in block_names and suffix.isdigit():
             target = merged_into.get((instance, prefix))
             if target is not None:
                 return f"{target}:{offset + int(suffix)}"
-            return f"{instance}/{prefix}:{suffix}"
-        return f"{instance}/{prefix}:{suffix}"
+            return f"{inner(instance, prefix)}:{suffix}"
+        return f"{inner(instance, prefix)}:{suffix}"
 
     extra = {net["name"]: {"cap": 0.0, "conn": [], "cap_lines": [], "res_lines": []} for net in top_nets}
     separate = []
@@ -155,14 +174,14 @@ def main():
             for entry in net["conn"]:
                 if entry[0] == "*I":
                     prefix, suffix = split_node(entry[1])
-                    conn.append(["*I", f"{instance}/{prefix}:{suffix}"] + entry[2:])
+                    conn.append(["*I", f"{inner(instance, prefix)}:{suffix}"] + entry[2:])
             cap_lines = [([block_node(instance, offset, node, net) for node in nodes], value)
                          for nodes, value in net["cap_lines"]]
             res_lines = [([block_node(instance, offset, node, net) for node in nodes], value)
                          for nodes, value in net["res_lines"]]
             target = merged_into.get((instance, net["name"]))
             if target is None:
-                separate.append((f"{instance}/{net['name']}", net["cap"], conn, cap_lines, res_lines))
+                separate.append((inner(instance, net["name"]), net["cap"], conn, cap_lines, res_lines))
             else:
                 part = extra[target]
                 part["cap"] += net["cap"]

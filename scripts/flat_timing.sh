@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=${RCI_FLAT_OUT:-build/flat_timing}
+out=${RCI_FLAT_OUT:-build/signoff/own/flat_timing}
 parasitics=${RCI_PARASITICS:-extracted}
 threads=${RCI_THREADS:-2}
 mkdir -p "$out"
@@ -14,17 +14,26 @@ for tool in sta openroad python3; do
   fi
 done
 
-# netlists and parasitics, from the sign-off runs of both levels, or
-# estimated from the placed databases before routing
+# netlists and parasitics from the sign-off runs of both levels, or
+# estimated from the placed or globally routed databases before routing
+declare -A extraction=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
 if [ "$parasitics" = extracted ]; then
   bank_netlist=${RCI_BANK_NETLIST:-build/signoff/rci_bank/layout/final.v}
   top_netlist=${RCI_TOP_NETLIST:-build/signoff/rci_top/layout/final.v}
   bank_spef=${RCI_BANK_SPEF:-build/signoff/rci_bank/parasitics/CORNER.spef}
   top_spef=${RCI_TOP_SPEF:-build/signoff/rci_top/parasitics/CORNER.spef}
 else
-  parasitics=estimated
+  case $parasitics in
+    global_routing) stage=5_1_grt ;;
+    *) parasitics=placement stage=3_place ;;
+  esac
+  bank_odb=${RCI_BANK_ODB:-build/rci_bank/$stage.odb}
+  top_odb=${RCI_TOP_ODB:-build/rci_top/$stage.odb}
   for level in rci_bank rci_top; do
-    if ! RCI_ODB=build/$level/3_place.odb RCI_OUT=$out/$level \
+    odb=$bank_odb
+    [ $level = rci_top ] && odb=$top_odb
+    echo "flat_timing: $level estimated from $odb after $parasitics"
+    if ! RCI_ODB=$odb RCI_OUT=$out/$level RCI_ESTIMATE=$parasitics \
         openroad -no_init -threads "$threads" -exit scripts/flat_parasitics.tcl > "$out/$level.estimate.log" 2>&1 ||
         [ ! -s "$out/$level.spef" ]; then
       echo "flat_timing: FAIL no estimate for $level, see $out/$level.estimate.log"
@@ -35,28 +44,33 @@ else
   top_netlist=$out/rci_top.v
   bank_spef=$out/rci_bank.spef
   top_spef=$out/rci_top.spef
-  echo "flat_timing: parasitics estimated from build/rci_bank/3_place.odb and build/rci_top/3_place.odb, ideal clocks"
 fi
+echo "flat_timing: netlists $bank_netlist and $top_netlist"
 
 failed=0
+sessions=0
 for corner in slow fast; do
   spef=$out/flat_$corner.spef
-  if ! python3 scripts/flat_spef.py "$spef" "${top_spef/CORNER/$corner}" "${bank_spef/CORNER/$corner}" \
-      u_bank0 u_bank1 u_bank2 u_bank3; then
+  corner_top=${top_spef/CORNER/${extraction[$corner]}}
+  corner_bank=${bank_spef/CORNER/${extraction[$corner]}}
+  echo "flat_timing: $corner parasitics $corner_top and $corner_bank"
+  if ! python3 scripts/flat_spef.py "$spef" "$corner_top" "$corner_bank" u_bank0 u_bank1 u_bank2 u_bank3; then
     failed=$((failed + 2))
+    sessions=$((sessions + 2))
     continue
   fi
 
   for mode in func shift; do
+    sessions=$((sessions + 1))
     log=$out/$corner.$mode.log
     RCI_CORNER=$corner RCI_MODE=$mode RCI_PARASITICS=$parasitics \
       RCI_BANK_NETLIST=$bank_netlist RCI_TOP_NETLIST=$top_netlist RCI_SPEF=$spef \
       RCI_SDC=constraints/rci_top.$mode.sdc RCI_REPORT=$out/$corner.$mode.rpt \
-      sta -no_init -threads "$threads" -exit scripts/flat_timing.tcl > "$log" 2>&1
+      timeout 3h sta -no_init -threads "$threads" -exit scripts/flat_timing.tcl > "$log" 2>&1
     status=$?
     grep '^flat_timing' "$log"
     if ! grep -q '^flat_timing: \(PASS\|FAIL\)' "$log"; then
-      echo "flat_timing: FAIL $corner $mode: the session stopped: $(grep -m 1 '^Error' "$log")"
+      echo "flat_timing: $corner $mode stopped with status $status: $(grep -m 1 -i '^error' "$log")"
     fi
     if [ $status -ne 0 ] || ! grep -q '^flat_timing: PASS' "$log"; then
       failed=$((failed + 1))
@@ -65,8 +79,20 @@ for corner in slow fast; do
   rm -f "$spef"
 done
 
+# worst figures over every session
+summary=$(cat "$out"/{slow,fast}.{func,shift}.log 2>/dev/null | awk '
+  / all setup WNS / {
+    setup = $7 + 0; tns = $10 + 0; hold = $14 + 0
+    if (!seen || setup < worst_setup) { worst_setup = setup; setup_at = $2 " " $3 }
+    if (!seen || hold < worst_hold) { worst_hold = hold; hold_at = $2 " " $3 }
+    if (tns < worst_tns) worst_tns = tns
+    seen = 1
+  }
+  END {
+    if (seen) printf "setup WNS %+.3f ns (%s), TNS %.3f ns, hold WNS %+.3f ns (%s)", worst_setup, setup_at, worst_tns, worst_hold, hold_at
+  }')
 if [ $failed -ne 0 ]; then
-  echo "flat_timing: FAIL in $failed of 4 corner and mode sessions, logs in $out"
+  echo "flat_timing: FAIL in $failed of $sessions corner and mode sessions, ${summary:-no figures}, parasitics $parasitics, logs in $out"
   exit 1
 fi
-echo "flat_timing: PASS at slow and fast, modes func and shift"
+echo "flat_timing: PASS $summary at slow and fast, func and shift, four bank placements"

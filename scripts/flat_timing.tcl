@@ -3,6 +3,7 @@ source [file dirname [info script]]/liberty.tcl
 set corner $::env(RCI_CORNER)
 set mode $::env(RCI_MODE)
 set extracted [expr {$::env(RCI_PARASITICS) eq "extracted"}]
+set built [expr {$::env(RCI_PARASITICS) ne "placement"}]
 set label "$corner $mode"
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set problems {}
@@ -28,40 +29,88 @@ foreach bank $banks {
 
 # The SPEF is read before the SDC for the mean clock arrival, and again
 # after it, because a load set after the parasitics is timed wrongly until
-# they are read once more.
-read_spef $::env(RCI_SPEF)
-if {$extracted} {
+# they are read once more. The extractor writes | as the divider when the
+# flat names hold slashes.
+proc read_parasitics {path} {
+  set divider [lindex [exec grep -m 1 {^\*DIVIDER} $path] 1]
+  sta::set_path_divider $divider
+  read_spef $path
+  sta::set_path_divider /
+}
+
+read_parasitics $::env(RCI_SPEF)
+if {$built} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(RCI_SDC)
-read_spef $::env(RCI_SPEF)
+if {$built} {
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_parasitics $::env(RCI_SPEF)
 
-# a driver with loads and no parasitics
+# drivers with loads and no parasitics, and loads left out of a driver's
+# parasitics. A driver that cannot be traced counts as loaded.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set unannotated 0
+set partial 0
+set section none
 foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
+  if {[string trim $line] eq ""} continue
+  if {[string match "Found * partially *" $line]} {
+    set section partial
+    continue
+  }
+  if {[string match "Found * unannotated *" $line]} {
+    set section unannotated
+    continue
+  }
+  if {$section eq "partial"} {
+    if {![regexp {^ +(\S+)$} $line -> name]} {
+      lappend problems "cannot read the annotation report line '$line'"
+      continue
+    }
+    if {![string match "  *" $line]} continue
+    incr partial
+    if {$partial == 1} {
+      puts "flat_timing: $label: $name is left out of its driver's parasitics"
+    }
+    continue
+  }
+  if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> name]} {
+    lappend problems "cannot read the annotation report line '$line'"
+    continue
+  }
+  set net ""
   set pin [get_pins -quiet $name]
   if {$pin ne ""} {
     set net [get_nets -quiet -of_objects $pin]
   } elseif {[get_ports -quiet $name] ne ""} {
     set net [get_nets -quiet $name]
-  } else {
-    lappend problems "cannot read the annotation report line '$name'"
-    continue
   }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    incr unannotated
-    if {$unannotated == 1} {
-      puts "flat_timing: $label: no parasitics on the loaded net of $name"
-    }
+  if {$net ne ""} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {!$loads} continue
+  }
+  incr unannotated
+  if {$unannotated == 1} {
+    puts "flat_timing: $label: no parasitics on the loaded net of $name"
   }
 }
 if {$unannotated} {
   lappend problems "$unannotated loaded nets without parasitics"
+}
+if {$partial} {
+  lappend problems "$partial loads left out of their nets' parasitics"
 }
 
 proc ns {seconds} {

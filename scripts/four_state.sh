@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=${RCI_FOUR_STATE_OUT:-build/four_state}
+out=${RCI_FOUR_STATE_OUT:-build/signoff/own/four_state}
 rtl_root=${RCI_RTL_ROOT:-.}
 mkdir -p "$out"
 
@@ -19,6 +19,7 @@ if [ -z "$files" ]; then
   echo "four_state: FAIL no RTL files in design.json"
   exit 1
 fi
+echo "four_state: rci_top from the RTL files of design.json in $rtl_root"
 
 # the kit's SRAM models, and its clock gate cell with the one primitive it
 # needs, taken at run time because Icarus cannot compile the whole library

@@ -4,16 +4,36 @@ cd "$(dirname "$0")/.."
 
 level=${1:-}
 case $level in
-  rci_bank) defaults="build/signoff/rci_bank/layout/final.v" ;;
-  rci_top) defaults="build/signoff/rci_bank/layout/final.v build/signoff/rci_top/layout/final.v" ;;
+  rci_bank) defaults="build/rci_bank/6_final.v" ;;
+  rci_top) defaults="build/rci_bank/6_final.v build/rci_top/6_final.v" ;;
+  "")
+    failed=0
+    verdicts=""
+    for level in rci_bank rci_top; do
+      output=$(bash "$0" $level | sed "s/^scan_shift: /scan_shift: $level /")
+      status=$?
+      echo "$output"
+      verdict=$(echo "$output" | grep -o "^scan_shift: $level \(PASS\|FAIL\).*" | tail -n 1 | cut -d' ' -f3-)
+      if [ $status -ne 0 ] || [ "${verdict%% *}" != PASS ]; then
+        failed=1
+      fi
+      verdicts="$verdicts, $level ${verdict:-FAIL no verdict}"
+    done
+    if [ $failed -ne 0 ]; then
+      echo "scan_shift: FAIL${verdicts#,}"
+      exit 1
+    fi
+    echo "scan_shift: PASS${verdicts#,}"
+    exit 0
+    ;;
   *)
-    echo "usage: scan_shift.sh rci_bank|rci_top [netlists, the bank's first]"
+    echo "usage: scan_shift.sh [rci_bank|rci_top [netlists, the bank's first]]"
     exit 1
     ;;
 esac
 shift
 netlists=${*:-$defaults}
-out=${RCI_SCAN_OUT:-build/scan_shift}/$level
+out=${RCI_SCAN_OUT:-build/signoff/own/scan_shift}/$level
 threads=${RCI_THREADS:-2}
 mkdir -p "$out"
 
@@ -43,13 +63,14 @@ sram_models="$sram_models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral
 sram_models="$sram_models $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 # chains traced from each scan input, with their lengths
+echo "scan_shift: $level from $netlists"
 if ! yosys -q -p "read_liberty -lib $cells; $sram_views read_verilog $netlists;
     hierarchy -check -top $level; write_json $out/netlist.json" > "$out/yosys.log" 2>&1; then
-  echo "scan_shift: FAIL cannot read $netlists, see $out/yosys.log"
+  echo "scan_shift: FAIL cannot read $netlists: $(grep -m 1 'ERROR' "$out/yosys.log")"
   exit 1
 fi
 if ! python3 scripts/scan_chains.py "$out/netlist.json" $level "$out/scan_chains.vh"; then
-  echo "scan_shift: FAIL $level"
+  echo "scan_shift: FAIL the chains of $level cannot be traced"
   exit 1
 fi
 

@@ -30,6 +30,7 @@ module scan_shift_tb;
     integer length;
     integer compared;
     integer mismatches;
+    integer shortest;
     reg     expected;
     initial begin
         for (cycle = 0; cycle < CYCLES; cycle = cycle + 1)
@@ -57,10 +58,16 @@ module scan_shift_tb;
             scan_in = pattern[cycle];
         end
 
+        shortest = LONGEST;
+        for (chain = 0; chain < CHAINS; chain = chain + 1)
+            if (LENGTHS[32*chain +: 32] < shortest)
+                shortest = LENGTHS[32*chain +: 32];
+
         if (mismatches)
             $display("scan_shift: FAIL %0d of %0d scan_out bits differ", mismatches, compared);
         else
-            $display("scan_shift: PASS %0d chains, %0d bits compared after each chain's length", CHAINS, compared);
+            $display("scan_shift: PASS %0d chains of %0d to %0d flip-flops, %0d bits compared after each chain's length",
+                     CHAINS, shortest, LONGEST, compared);
         $finish;
     end
 

@@ -30,9 +30,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 # check_placement rejects a core cell outside the rows, so antennas are
 # repaired after routing, once the type is restored.
 set ::sram_masters {}
+set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+foreach inst $srams {
   set master [$inst getMaster]
-  if {![$master isBlock]} continue
   if {[lsearch -exact $::sram_masters $master] < 0} {
     lappend ::sram_masters $master
     $master setType CORE
