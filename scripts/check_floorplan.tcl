@@ -261,8 +261,23 @@ if {$placed} {
       set free [expr {$free - [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     set utilization [expr {100.0 * $cell_area / $free}]
-    item utilization [expr {$utilization >= $::env(RCI_MIN_UTIL)}] \
-      [format "%.1f%% of the core less the SRAMs, at least %s%%" $utilization $::env(RCI_MIN_UTIL)]
+
+    # The rule holds for the routed bank. The clock tree and the repairs
+    # after placement add about 5% of cell area, so a placed database only
+    # reports the figure.
+    set routed 0
+    foreach net [$block getNets] {
+      if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+      }
+    }
+    if {$routed} {
+      item utilization [expr {$utilization >= $::env(RCI_MIN_UTIL)}] \
+        [format "%.1f%% of the core less the SRAMs, at least %s%%" $utilization $::env(RCI_MIN_UTIL)]
+    } else {
+      puts [format "note  utilization      %.1f%% of the core less the SRAMs before the tree, judged on the routed bank" $utilization]
+    }
   }
 
   set lengths {}

@@ -90,3 +90,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_status[3]"]
+reason = "ERROR (code 8) answers a reserved opcode, which the top returns without a bank, so a bank's status never sets bit 3"
