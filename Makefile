@@ -140,7 +140,7 @@ endef
 
 .PHONY: help
 help:
-	@echo "bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final bank-views bank-placed-views"
+	@echo "bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final bank-views bank-placed-views bank-sram-lead"
 	@echo "top-synth top-floorplan top-place top-check top-cts top-route top-final top-views"
 	@echo "views: hand-off views of both levels in build/handoff"
 	@echo "signoff check-faults check-flat-timing check-four-state check-scan-shift check-tm2"
@@ -182,6 +182,12 @@ build/rci_bank/placed_views.done: build/rci_bank/placed_views.sum
 
 .PHONY: bank-placed-views
 bank-placed-views: build/rci_bank/placed_views.done
+
+# how far the SRAM clock pins run ahead of the flip-flops, routed
+.PHONY: bank-sram-lead
+bank-sram-lead: build/rci_bank/final.done
+	$(call RUN,rci_bank,flow/rci_bank/report_sram_lead.tcl,6_sram_lead) | grep '^sram clock' \
+		| tee build/rci_bank/6_sram_lead.rpt
 
 # rci_top
 build/rci_top/synth.sum: FORCE

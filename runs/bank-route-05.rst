@@ -37,6 +37,17 @@ after 64 rounds, and then the Metal5 tracks within 10 um of each pin
 edge as well. Blocking Metal5 there took 2,709 of the router's 293,552 Metal5
 resources and left global routing without overflow.
 
+The first version of the blockage created it for only one SRAM of each
+type, because a loop skipped instances whose master it had already typed
+as a core cell. bank-route-16 and bank-route-17 ran with the blockages on
+u_heat and u_bitmap alone, and their remaining shorts were all at u_tag0
+and u_tag1. With all four SRAMs blocked (bank-route-18) detailed routing
+ended clean after eight rounds, in 25 minutes on 8 threads, and the
+antenna repair that follows it found none left::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+
 The run with the Metal4 blockage crashed after its last round, when the
 router wrote its access points back::
 
@@ -72,3 +83,37 @@ its database.
      - Metal5 blocked at the pin edges, access points cleared
      - -0.251
      - stopped by the -0.25 ns floor
+   * - bank-route-17
+     - floor -0.4 ns
+     - -0.251
+     - stopped, blockage on two SRAMs only
+   * - bank-route-18
+     - blockage on all four SRAMs
+     - -0.139
+     - clean after 8 rounds
+
+The routed bank (bank-route-18, finished in the final stage) has 19,096
+cells with 364,861 um2 of cell area, 59.0% of the core less the SRAMs, and
+1,667 mm of wire. The flow's own extraction reads, at the slow corner,
+setup WNS -0.915 ns and TNS -46.6 ns, and hold +0.066 ns; at the fast
+corner hold is +0.030 ns. Global routing had read -0.139 ns. The misses
+are write paths into the SRAMs, whose clock pins run 0.85 to 0.94 ns
+ahead of the flip-flops at the slow corner (``make bank-sram-lead``), and
+the reset's recovery paths into the read registers of u_tag1, driven
+through sg13g2_buf_1 cells that the repairs before routing sized for
+shorter wires::
+
+  u_request.e7_tag[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)   0.294 pF  1.516 ns slew
+  u_bitmap.u_macro/A_DIN[8]   -0.915   slack (VIOLATED)
+  u_tag1_forward.read_data[1]$_DFF_PN0_/RESET_B   -0.572   slack (VIOLATED)
+
+A repair from extracted parasitics on the routed database took the slow
+setup WNS to +0.042 ns with 56 resized cells and 8 buffers, but detailed
+routing of the 316 touched nets then stopped on the routed wires it had
+to read::
+
+  [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(633.12, 309.54) end=(633.275, 310.09), layer Metal2 on net net531
+
+That repair is not part of the flow yet. The misses stand in
+signoff/pending with the sign-off figures.
+

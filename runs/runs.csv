@@ -15,3 +15,7 @@ bad inputs,gates-01,rci_bank,floorplan and place (each stops as intended),,,,,,,
 outline for 32 entries,bank-place-04,rci_bank,place,-0.012,-0.012,-0.291,,,332235,17526,7b64de1
 arms for 32 entries,top-place-04,rci_top,place,0.011,0.000,-0.266,,,823894,40183,7b64de1
 first global routing,bank-route-01,rci_bank,global route (overflow),0.056,0.000,0.050,5556,,362005,18857,uncommitted flow
+placement by row,bank-place-05,rci_bank,place,,,,,,,,42da74e
+three buffer sizes and SRAM branch,bank-cts-01,rci_bank,cts,0.015,0.000,0.051,,,,,42da74e
+Metal5 over the SRAMs,bank-route-04,rci_bank,global route,,,,0,,,,42da74e
+SRAM pin edges blocked,bank-route-05,rci_bank,route and final,-0.915,-46.642,0.030,0,0,364861,19096,eba8605
