@@ -124,20 +124,25 @@ and repair add less than 15%:
   1,147,700 / 990.36 = 1,158.8 um, taken as 1,158.72 um (2,414 sites), for
   a projected 64.0%.
 
+Placement by row (run bank-place-05) keeps each channel's logic between its
+SRAM's pins and the side column, which needed another 43,000 um2 of free
+rows, so the core was widened by 72 um (150 sites) to 1,230.72 um. The
+routed bank fills 59.0% of the core less the SRAMs.
+
 .. list-table:: Bank outline
    :header-rows: 1
 
    * - item
      - value
    * - die
-     - 1,168.32 x 997.92 um
+     - 1,240.32 x 997.92 um
    * - core
-     - 1,158.72 x 990.36 um, inset 4.80 um at the sides and 3.78 um top and
+     - 1,230.72 x 990.36 um, inset 4.80 um at the sides and 3.78 um top and
        bottom
    * - SRAM area
      - 600,957 um2
    * - core less SRAMs
-     - 546,593 um2
+     - 617,899 um2
    * - side column
      - 374.24 um
 
@@ -372,7 +377,8 @@ follows from the area:
 The banks make the die wide enough that the plan's south arm of about
 160 um meets the aspect ratio. With S = 160.32 um (334 sites) the band needs
 603.7 um, taken as 604.80 um (160 rows), which holds the projection at 64.9%
-and gives an aspect ratio of 1.041. The plan's band of about 340 um would
+and gives an aspect ratio of 1.041 with the first bank outline. The wider
+bank adds 144 um to the die, whose aspect ratio is then 1.016. The plan's band of about 340 um would
 hold about half the projection. The south arm carries the 205 south pins
 within its width. The north arm is 39.36 um after the banks are snapped to
 the site grid, and a hard placement blockage keeps it free of cells. The
@@ -384,9 +390,9 @@ side strips (60.48 um) are open to the placer.
    * - item
      - value
    * - die
-     - 2506.56 x 2608.20 um, aspect ratio 1.041
+     - 2,650.56 x 2,608.20 um, aspect ratio 1.016
    * - core
-     - 2496.96 x 2600.64 um, inset 4.80 um at the sides and 3.78 um top and
+     - 2,640.96 x 2,600.64 um, inset 4.80 um at the sides and 3.78 um top and
        bottom
    * - band
      - 604.80 um
@@ -473,7 +479,9 @@ Checks
 
 ``scripts/check_floorplan.tcl`` holds a database and the level's flow
 settings to the items below, and ``make ci-flow`` runs it on the placed bank.
-Utilization and the scan chains are checked once every cell is placed.
+The scan chains are checked once every cell is placed, and utilization on
+the routed bank, where the plan defines it. A placed bank only reports its
+figure.
 
 .. list-table::
    :header-rows: 1

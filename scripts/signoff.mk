@@ -16,7 +16,7 @@ signoff: build/rci_bank/views.done build/rci_top/final.done
 	mkdir -p $(OWN)
 	rm -f $(OWN)/*.log $(OWN)/*.status
 	for level in rci_bank rci_top; do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(OWN)/$$level.log || true; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(OWN)/$$level.log || true; \
 	done
 	for entry in $(OWN_CHECKS); do \
 		status=0; \
