@@ -76,14 +76,16 @@ under ``make model`` (model/README.rst).
        hold its registers.
      - One count-min SRAM in each horizontal arm, and every arm sized from
        its contents.
-     - floorplan note; placed top
+     - floorplan note; placed top; ``make check-floorplan-targets`` on the
+       routed top
    * - DR-9
      - serious
      - North and west arms without logic were wider than the 40 um limit
        for plain channels.
      - The west arm holds ``u_cm0`` and the admission filter, and the north
        arm is a plain channel of at most 40 um.
-     - floorplan check on the placed top
+     - floorplan check on the placed top; ``make check-floorplan-targets``
+       on the routed top
    * - DR-10
      - minor
      - A cancelled fill left a valid tag with an empty bitmap, so the extent
@@ -101,7 +103,8 @@ under ``make model`` (model/README.rst).
      - minor
      - The budgets used zero-slew SRAM setup and no derate.
      - Budgets restated per SRAM type with derate (doc/plan.rst).
-     - placed timing at the slow corner
+     - placed timing at the slow corner; sign-off timing of the routed bank
+       (the SRAM write paths miss, listed in signoff/pending)
    * - DR-13
      - minor
      - A stream of inserts alone needs about 1.2 issue slots a cycle.

@@ -9,56 +9,64 @@ host writes and promotions in flight. It is built in IHP SG13G2 at 117.5 MHz
 SRAMs each) around the top level (`rci_top`, two count-min SRAMs), 18 SRAMs
 in all.
 
-![rci_top placed](runs/rci_top.placed.png)
+![rci_bank routed](runs/rci_bank.png)
 
-The picture is the placed top (run top-place-04), with the banks as views of
-the placed bank.
+The picture is the routed bank (run bank-route-05): the four SRAM rows with
+their channels, and the side column that joins them.
 
 ## Targets and results
 
-Figures come from the RTL of commit 7b64de1 and the runs named; the bench
-figures from `signoff run --only design,bench,coverage,mutants` on the
-testbench of this commit's tree. Nothing is signed off: the design has been
-placed at both levels, and the bank's clock tree and routing
-(run bank-route-01 overflowed at global routing), the top's clock tree and routing, GDS, the hand-off views and the
-whole sign-off run are still open. signoff/pending lists each open item.
+Figures come from the RTL of commit 7b64de1, the flow of commit 8869c44 and
+the runs named. Nothing is signed off. Both levels are taken through
+routing and GDS by `make`, the bank has had a whole sign-off run, and each
+miss stands in signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| host command rate, workload run | at least 99.5% | 99.94% | bench `+test=workload` |
+| host command rate, workload run | at least 99.5% | 99.9% | bench `+test=workload` |
 | command to response, bank 0 to 3 | at most 10 cycles | 9, 9, 9, 9 | bench `+test=latency` |
-| placed setup WNS, slow corner, bank | within 5% of 8.51 ns (-0.43 ns) | -0.012 ns | bank-place-04 |
-| placed setup WNS, slow corner, top | within 5% of 8.51 ns (-0.43 ns) | +0.011 ns | top-place-04 |
-| bank utilization (cells over core less SRAMs) | at least 56% | 60.8% placed | bank-place-04 |
-| top aspect ratio | at most 1.2 | 1.041 | top-place-04 |
-| plain channel between partitions (north arm) | at most 40 um | 39.36 um | top-place-04 |
-| bank cells, first synthesis (`IFW_DEPTH` 32) | about 14,000 | 13,445 | bank-synth-02 |
+| bank setup, slow corner, routed | met | -1.610 ns (488 endpoints) | `signoff run`, bank |
+| bank recovery, slow corner, routed | met | -1.037 ns (31 endpoints) | `signoff run`, bank |
+| bank hold, fast corner, routed | met | met | `signoff run`, bank |
+| bank DRC, LVS, antennas | clean | clean | `signoff run`, bank |
+| bank static IR drop | within 1.5% | met | `signoff run`, bank |
+| bank slew and load at the SRAM pins | within Liberty | 24 pins over slew, 40 over load | `signoff run`, bank |
+| bank utilization (cells over core less SRAMs, routed) | at least 56% | 59.0% | bank-route-05 |
+| SRAM clock lead over the flip-flops, slow corner | about 0.8 ns | 0.85 to 0.94 ns | `make bank-sram-lead` |
+| top aspect ratio | at most 1.2 | 1.016 | top-place-05 |
+| plain channel between partitions (north arm) | at most 40 um | 39.36 um | top-place-05 |
 | bench mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | `signoff run --only mutants` |
 | RTL lines / branches covered | 90% / 90% | 100% / 99.7% | `signoff run --only coverage` |
 | protocol models | pass | pass (2.3 M and 22.8 M states) | `make model`, model/README.rst |
 | top cells, first synthesis | about 16,000 | 32,216 | top-synth-02 |
-| routed timing, both corners, flat | closed | not run yet | |
-| static IR drop per rail | within 3% (1.5% a level) | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| routed timing of the top, flat timing | closed | not run yet | |
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst, doc/floorplan.rst),
-the review table (doc/design_review.rst), the two Murphi models, the
-reference model and its recorded cases, the full RTL at `IFW_DEPTH` 32, the
-top-level testbench with its mutant and coverage bars met, the constraints
-for both modes, and the flow through placement at both levels with placed
-timing within 5% of the period.
+RTL freeze is declared at commit 7b64de1, the last commit that changed
+rtl/. From here an RTL change needs a reason from a report, a review or a
+failing test.
 
-Open: the bank's clock tree and global routing, which overflowed in its
-first attempts (run bank-route-01, made with flow scripts not yet committed),
-the top's clock tree and routing, GDS and hand-off views, flat
-timing with extracted parasitics, and `make signoff`. The project's own
-sign-off scripts exist (scripts/) and have run on the placed databases
-only. The flow leaves `scan_mode` unbuffered at both levels, which the flat
-timing estimate shows as a slow-corner miss. The top is about twice the cell estimate of the
-requirements (doc/floorplan.rst gives the breakdown). Items that fail are
-listed in signoff/pending with their figures.
+Closed: the specification (doc/plan.rst, doc/interface.rst,
+doc/floorplan.rst), the review table (doc/design_review.rst), the two Murphi
+models, the reference model and its recorded cases, the full RTL, the
+top-level testbench with its mutant and coverage bars met, the constraints
+for both modes, and the bank from RTL to GDS. The bank's whole sign-off run
+passes DRC, LVS, antennas, IR drop, equivalence, gate simulation, the clock
+tree and every constraint check.
+
+Open:
+- the bank's slow-corner setup and recovery misses and the slew and load
+  misses at its SRAM pins, because no repair runs on the routed bank yet. A
+  repair from extracted parasitics reached +0.042 ns, but the incremental
+  detailed routing after it stopped on the routed wires (run bank-route-05).
+- the top's routing, GDS and sign-off run.
+- flat timing with extracted parasitics, which needs both levels' sign-off
+  runs. An estimate after global routing gives a slow-corner miss of up to
+  -0.263 ns on `scan_en` into the banks.
+- the project's own checks on the routed top (`make signoff` runs them).
+
+signoff/pending lists every open item with its figure.
 
 ## Use
 
@@ -66,13 +74,29 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's self-tests, `signoff run` on the function
-checks (lock, design, bench, mutants) of `rci_top` and the design check of
-`rci_bank`, the bank flow through global placement with the floorplan check,
-and `signoff run --early` on the placed bank and the synthesized top.
+It runs the reference model's self-tests, every own check on its bad input
+(`make check-faults`), `signoff run` on the function checks (lock, design,
+bench, coverage, mutants) of `rci_top` and the design checks of `rci_bank`,
+the bank flow through placement with the floorplan check, views of the
+placed bank, and `signoff run --early` on the placed bank and the
+synthesized top.
 
-Other targets: `make bank-place`, `make top-place` and the stages before
-them, `make bank-abstract`, `make model` (the two Murphi models, outside CI).
+The whole sign-off of both levels is:
+
+    make signoff
+
+It builds every stage of both levels that is out of date (a stage reruns
+when the content of its inputs changes), runs `signoff run --record` on
+`rci_bank` and then `rci_top`, runs the project's own checks (flat timing,
+four-state simulation, scan shift, TopMetal2 spacing, clock slew, IR drop per
+rail, floorplan targets and latency per bank), and prints one table. It
+fails on a level that does not end SIGNOFF PASS or OPEN, or on an own check
+that fails without a row in signoff/pending.
+
+Other targets: `make bank-final`, `make top-final` and the stages before
+them, `make bank-views` (LEF and one Liberty view a corner, each from an
+OpenROAD session of its own), `make bank-sram-lead`, `make images`, and
+`make model` (the two Murphi models, outside CI). `make help` lists them.
 
 The project needs these tools on PATH: `signoff` (the sign-off command, which
 judges every level), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, with
@@ -91,6 +115,6 @@ script). The IHP SG13G2 PDK is read from `$PDK_ROOT/ihp-sg13g2`.
 | constraints/ | SDC per level and mode |
 | flow/ | Tcl flow library per level |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| scripts/ | CI and the project's own checks |
+| scripts/ | CI, `make signoff` and the project's own checks |
 | doc/ | specification, floorplan note, review table |
 | runs/ | run table, run records and layout pictures |
