@@ -1,0 +1,18 @@
+name,figure,value
+rci_bank,bench_host_rate_pct,99.9
+rci_bank,bench_latency_bank0_cycles,9
+rci_bank,bench_latency_bank1_cycles,9
+rci_bank,bench_latency_bank2_cycles,9
+rci_bank,bench_latency_bank3_cycles,9
+rci_bank,cell_area_um2,364861
+rci_bank,core_area_um2,1.21886e+06
+rci_bank,die_area_um2,1.23774e+06
+rci_bank,excepted_endpoints,0
+rci_bank,exceptions,3
+rci_bank,hold_slack_ns,0.021735
+rci_bank,period_ns,8.51
+rci_bank,power_mw,17.0752
+rci_bank,setup_slack_ns,-1.60984
+rci_bank,synth_cells,14615
+rci_bank,timed_endpoints,23369
+rci_bank,wire_length_um,1.66702e+06

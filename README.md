@@ -117,4 +117,4 @@ script). The IHP SG13G2 PDK is read from `$PDK_ROOT/ihp-sg13g2`.
 | signoff/ | sign-off configuration, locked limits, pending items |
 | scripts/ | CI, `make signoff` and the project's own checks |
 | doc/ | specification, floorplan note, review table |
-| runs/ | run table, run records and layout pictures |
+| runs/ | run table, run records, layout pictures, and signoff.csv, which `signoff run --record` writes |
