@@ -19,3 +19,7 @@ placement by row,bank-place-05,rci_bank,place,,,,,,,,42da74e
 three buffer sizes and SRAM branch,bank-cts-01,rci_bank,cts,0.015,0.000,0.051,,,,,42da74e
 Metal5 over the SRAMs,bank-route-04,rci_bank,global route,,,,0,,,,42da74e
 SRAM pin edges blocked,bank-route-05,rci_bank,route and final,-0.915,-46.642,0.030,0,0,364861,19096,eba8605
+bank branches with repeaters and root balance,top-cts-01,rci_top,cts,-0.240,-1.371,0.049,,,906255,44199,uncommitted flow
+south arm density and layer adjustments,top-route-01,rci_top,global and detailed route,0.094,0.000,0.021,0,0,912520,45118,uncommitted flow
+clock nets renamed apart from their buffers,top-route-02,rci_top,route and final,0.132,0.000,0.025,0,0,911547,45089,uncommitted flow
+routed bank views,top-final-01,rci_top,final,-0.107,-0.170,0.020,0,0,905092,44646,uncommitted flow

@@ -25,6 +25,7 @@ export CORE_AREA = 4.8 3.78 2645.76 2604.42
 export RCI_BAND = 604.8
 export RCI_SOUTH_ARM = 160.32
 export RCI_NORTH_ARM = 40.0
+export RCI_SOUTH_ARM_DENSITY = 40
 export RCI_HALO = 3.84 3.78
 export RCI_PLACEMENT = u_bank0:R0:northwest u_bank1:MY:northeast u_bank2:MX:southwest \
 	u_bank3:R180:southeast u_cm0:R0:northwest u_cm1:R0:northeast
@@ -40,6 +41,8 @@ export RCI_SCAN_CHAINS = 8
 export PRE_CTS_TCL = $(RCI_FLOW)/rci_top/pre_cts.tcl
 export RCI_MACRO_CLOCK_PINS = 8
 export RCI_MACRO_CLOCK_CELL = sg13g2_buf_8
+export RCI_CLOCK_REPEATER_SPACING = 600
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(RCI_FLOW)/rci_top/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose

@@ -57,3 +57,13 @@ foreach {name x} [list u_cm0 $west u_cm1 $east] {
   }
   place_fixed $inst $x $y R0
 }
+
+# Every net between the south pins, the south arm and the hub passes the
+# top of the south arm, and global routing overflowed there with the arm
+# filled to the placement density. The arm is held to a lower density for
+# global placement only. place.tcl removes the blockage again, because the
+# detailed placer takes any blockage as a full one.
+set arm_west [microns [[[find_macro u_bank2] getBBox] xMax]]
+set arm_east [microns [[[find_macro u_bank3] getBBox] xMin]]
+set arm_north [microns [[[find_macro u_bank2] getBBox] yMax]]
+create_blockage -region [list $arm_west $south $arm_east $arm_north] -max_density $::env(RCI_SOUTH_ARM_DENSITY)

@@ -1,5 +1,14 @@
 source $::env(RCI_FLOW)/common/scan.tcl
 
+# The south arm's density limit served global placement only. A full
+# blockage, such as the north arm's, reads a density of 0.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # each of the eight chains is a top segment followed by one chain of one
 # bank: scan_in[k] runs through segment k into u_bank(k/2)/scan_in[k%2], and
 # that bank's scan_out[k%2] leaves on scan_out[k]. A lockup latch, open
