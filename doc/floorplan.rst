@@ -549,5 +549,42 @@ Hold is not repaired before the tree. The top's figures rest on views of the
 placed bank. The top has no utilization target, and its cells fill 53.9% of
 the core less the macros, side strips and north arm included.
 
-``make images`` draws the placed levels into runs/rci_bank.placed.png and
-runs/rci_top.placed.png.
+``make placed-images`` draws the placed levels into runs/rci_bank.placed.png
+and runs/rci_top.placed.png.
+
+Routed results
+--------------
+
+Both levels route without global-routing overflow and end detailed routing
+with no violation. The figures below are the flow's own extraction (runs
+bank-route-05 and top-final-01). Sign-off extracts again with max and min
+RC, and its figures stand in signoff/pending.
+
+.. list-table:: Routed results
+   :header-rows: 1
+
+   * - level
+     - cells
+     - cell area (um2)
+     - utilization
+     - setup WNS, slow (ns)
+     - hold WNS, fast (ns)
+   * - ``rci_bank``
+     - 19,096
+     - 364,861
+     - 59.0%
+     - -0.915
+     - +0.030
+   * - ``rci_top``
+     - 44,646
+     - 905,092
+     - 56.0%
+     - -0.107
+     - +0.020
+
+The bank's SRAM clock pins run 0.85 to 0.94 ns ahead of its flip-flops at
+the slow corner. The bank misses on write paths into the SRAMs and on the
+reset's recovery into u_tag1's read registers, whose drivers were sized
+before routing. The top's utilization counts its cells over the core less
+the banks and count-min SRAMs, and has no target. ``make images`` draws the
+routed levels into runs/rci_bank.png and runs/rci_top.png.
