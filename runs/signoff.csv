@@ -16,3 +16,21 @@ rci_bank,setup_slack_ns,-1.60984
 rci_bank,synth_cells,14615
 rci_bank,timed_endpoints,23369
 rci_bank,wire_length_um,1.66702e+06
+rci_top,bench_host_rate_pct,99.9
+rci_top,bench_latency_bank0_cycles,9
+rci_top,bench_latency_bank1_cycles,9
+rci_top,bench_latency_bank2_cycles,9
+rci_top,bench_latency_bank3_cycles,9
+rci_top,cell_area_um2,905092
+rci_top,core_area_um2,6.86819e+06
+rci_top,die_area_um2,6.91319e+06
+rci_top,excepted_endpoints,6
+rci_top,exceptions,5
+rci_top,hold_slack_ns,-0.004934
+rci_top,max_delays_ns,8.51
+rci_top,period_ns,8.51
+rci_top,power_mw,111.767
+rci_top,setup_slack_ns,-0.559346
+rci_top,synth_cells,39239
+rci_top,timed_endpoints,61129
+rci_top,wire_length_um,3.13759e+06

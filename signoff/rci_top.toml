@@ -34,12 +34,35 @@ modes = ["func"]
 reason = "the reset pin is asserted asynchronously and released through the two-stage synchronizer"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_bank0/scan_in[0]" = 0, "u_bank0/scan_in[1]" = 0, "u_bank1/scan_in[0]" = 0, "u_bank1/scan_in[1]" = 0, "u_bank2/scan_in[0]" = 0, "u_bank2/scan_in[1]" = 0, "u_bank3/scan_in[0]" = 0, "u_bank3/scan_in[1]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout"
+reason = "scan chains are stitched in the layout, and each bank's scan inputs are rewired through a lockup latch, so they are held with scan_en"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_in_*"]
 reason = "lockup latches where each scan chain enters a bank, so the bank's first flip-flop holds against the top segment's last"
+
+[[allow]]
+what = "constant_output"
+names = ["prom_cmd_data[62]", "prom_cmd_data[63]"]
+reason = "reserved bits of a promotion command, driven 0 as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+  "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+  "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+  "ahb_hwdata[30]", "ahb_hwdata[31]", "host_cmd_data[0]", "host_cmd_data[1]", "host_cmd_data[2]",
+  "host_cmd_data[3]", "host_cmd_data[61]", "host_cmd_data[62]", "host_cmd_data[63]",
+  "prom_cpl_data[10]", "prom_cpl_data[11]", "prom_cpl_data[12]", "prom_cpl_data[13]",
+  "prom_cpl_data[14]", "prom_cpl_data[15]", "wr_evt_data[0]", "wr_evt_data[1]",
+  "wr_evt_data[2]", "wr_evt_data[3]", "wr_evt_data[63]"]
+reason = "reserved fields, LBA bits below the 64 KiB sub-block, register bits above the widest register (16), and htrans[0], since NONSEQ and SEQ are served alike"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.rsp_status[3]"]
+to = ["u_crossbar.g_bank[*].u_port.ret_status[3]"]
+reason = "each bank ties rsp_status[3] low, and its timing view gives the pin as the constant 0"

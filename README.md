@@ -9,16 +9,18 @@ host writes and promotions in flight. It is built in IHP SG13G2 at 117.5 MHz
 SRAMs each) around the top level (`rci_top`, two count-min SRAMs), 18 SRAMs
 in all.
 
-![rci_bank routed](runs/rci_bank.png)
+![rci_top routed](runs/rci_top.png)
 
-The picture is the routed bank (run bank-route-05): the four SRAM rows with
-their channels, and the side column that joins them.
+The picture is the routed top (run top-final-01): the four bank placements,
+the count-min SRAMs in the west and east arms, the hub band and the south
+arm. runs/rci_bank.png shows the routed bank (run bank-route-05), with its
+four SRAM rows, their channels and the side column that joins them.
 
 ## Targets and results
 
-Figures come from the RTL of commit 7b64de1, the flow of commit 8869c44 and
+Figures come from the RTL of commit 7b64de1, the flow of commit 46c9f11 and
 the runs named. Nothing is signed off. Both levels are taken through
-routing and GDS by `make`, the bank has had a whole sign-off run, and each
+routing and GDS by `make`, each has had a whole `signoff run`, and each
 miss stands in signoff/pending with its figure.
 
 | target | specification | measured | run |
@@ -29,17 +31,25 @@ miss stands in signoff/pending with its figure.
 | bank recovery, slow corner, routed | met | -1.037 ns (31 endpoints) | `signoff run`, bank |
 | bank hold, fast corner, routed | met | met | `signoff run`, bank |
 | bank DRC, LVS, antennas | clean | clean | `signoff run`, bank |
-| bank static IR drop | within 1.5% | met | `signoff run`, bank |
+| static IR drop per rail, bank plus top | within 3% (1.5% a level) | 0.27% VDD, 0.18% VSS | `make check-ir` |
+| top DRC, LVS, antennas | clean | clean | `signoff run`, top |
 | bank slew and load at the SRAM pins | within Liberty | 24 pins over slew, 40 over load | `signoff run`, bank |
 | bank utilization (cells over core less SRAMs, routed) | at least 56% | 59.0% | bank-route-05 |
 | SRAM clock lead over the flip-flops, slow corner | about 0.8 ns | 0.85 to 0.94 ns | `make bank-sram-lead` |
-| top aspect ratio | at most 1.2 | 1.016 | top-place-05 |
-| plain channel between partitions (north arm) | at most 40 um | 39.36 um | top-place-05 |
+| top setup, slow corner, routed | met | -0.559 ns (30 endpoints) | `signoff run`, top |
+| top hold, fast corner, routed | met | -0.005 ns (1 endpoint) | `signoff run`, top |
+| top clock-pin slew at typical | at most 150 ps | 247 ps at 1 of 8,510 pins | `signoff run`, top |
+| flat timing, four placements, slow func setup | met | -1.734 to -1.736 ns | `make check-flat-timing` |
+| flat timing, fast func hold | met | -0.045 ns at the top, +0.004 ns in the banks | `make check-flat-timing` |
+| scan shift through every chain, routed netlists | pass | pass (2 bank chains, 8 top chains of 2,689) | `make check-scan-shift` |
+| TopMetal2 spacing (TM2.bR), both GDS | pass | pass, no line wider than 5 um | `make check-tm2` |
+| top aspect ratio | at most 1.2 | 1.016 | `make check-floorplan-targets` |
+| plain channel between partitions (north arm) | at most 40 um | 39.36 um | `make check-floorplan-targets` |
+| control outputs known after reset, four-state | pass | pass | `make check-four-state` |
 | bench mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | `signoff run --only mutants` |
 | RTL lines / branches covered | 90% / 90% | 100% / 99.7% | `signoff run --only coverage` |
 | protocol models | pass | pass (2.3 M and 22.8 M states) | `make model`, model/README.rst |
 | top cells, first synthesis | about 16,000 | 32,216 | top-synth-02 |
-| routed timing of the top, flat timing | closed | not run yet | |
 
 ## Status
 
@@ -51,20 +61,27 @@ Closed: the specification (doc/plan.rst, doc/interface.rst,
 doc/floorplan.rst), the review table (doc/design_review.rst), the two Murphi
 models, the reference model and its recorded cases, the full RTL, the
 top-level testbench with its mutant and coverage bars met, the constraints
-for both modes, and the bank from RTL to GDS. The bank's whole sign-off run
-passes DRC, LVS, antennas, IR drop, equivalence, gate simulation, the clock
-tree and every constraint check.
+for both modes, and both levels from RTL to GDS, with no router violation
+and no antenna left. Each level's whole sign-off run passes DRC, LVS,
+antennas, IR drop, gate simulation, power, the grid, the macros and every
+constraint check, and the bank's also passes equivalence, crossings and its
+clock tree. The own checks pass on the routed levels: scan shift through
+every chain, TopMetal2 spacing, floorplan targets, four-state reset, static
+IR drop per rail (0.27% on VDD and 0.18% on VSS, bank and top added) and
+latency per bank.
 
 Open:
 - the bank's slow-corner setup and recovery misses and the slew and load
   misses at its SRAM pins, because no repair runs on the routed bank yet. A
   repair from extracted parasitics reached +0.042 ns, but the incremental
   detailed routing after it stopped on the routed wires (run bank-route-05).
-- the top's routing, GDS and sign-off run.
-- flat timing with extracted parasitics, which needs both levels' sign-off
-  runs. An estimate after global routing gives a slow-corner miss of up to
-  -0.263 ns on `scan_en` into the banks.
-- the project's own checks on the routed top (`make signoff` runs them).
+  Flat timing shows the same misses in all four placements.
+- the top's setup miss in the admission filter, one hold miss into a
+  count-min SRAM, one clock pin over the slew limit and one net over its
+  load limit (run top-final-01).
+- `make signoff` has not yet run from end to end in one go. Its parts ran
+  one by one on the same databases: both levels' `signoff run --record`
+  and every own check.
 
 signoff/pending lists every open item with its figure.
 
