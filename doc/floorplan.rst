@@ -186,9 +186,15 @@ Clock
 ~~~~~
 
 The clock pin is at the inner corner, next to the hub, which holds the root.
-The tree is built in the next stage. The SRAM clock pins are to hang on an
-upper level of the tree, about 0.8 ns ahead of the flip-flop leaves, as the
-plan states. Until then placement is timed with ideal clocks.
+The tree is built by the stock tree builder from sg13g2_buf_2, _4 and _8,
+with clusters of at most 8 sinks. The SRAM clock pins are taken off the
+clock net before it and hang afterwards on a branch of their own, which
+taps the tree net whose arrival puts them about 0.8 ns ahead of the
+flip-flops' mean at the slow corner. The routed bank measures 0.85 to
+0.94 ns (``make bank-sram-lead``). Clock gates (sg13g2_slgcp_1) stand in
+the tree, and one root that the builder gave 16 branches is split in two
+before routing to keep the fanout limit of 8. Placement is timed with ideal
+clocks.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -445,7 +451,17 @@ The ``clk`` pin sits in the middle of the south pins, and the clock climbs
 the south arm to its root at the hub. The banks' clock pins are at their
 inner corners, from 330 to 390 um of wire from the root. ``rst_n`` enters
 beside ``clk`` and meets the two-stage synchronizer in the south arm, whose
-output reaches the banks in 2.0 ns. The tree is built in the next stage.
+output reaches the banks in 2.0 ns.
+
+The top's tree is rooted at ``clk``. Each bank's and count-min SRAM's clock
+pin gets a branch of its own, with a repeater every 600 um, tapped where
+its arrival plus the bank view's own latency (1.893 ns slow, 0.854 ns fast)
+meets the top flip-flops' mean. The two subtrees under the root are
+balanced over both corners by buffers ahead of the earlier one. The banks'
+registers end 0.02 to 0.25 ns behind the top's at the slow corner, the
+north banks the latest. About 478 nets cross the south arm, so global
+placement holds it at 40% density, and the blockage is lifted before
+legalization.
 
 Latency
 ~~~~~~~

@@ -114,6 +114,12 @@ to read::
 
   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(633.12, 309.54) end=(633.275, 310.09), layer Metal2 on net net531
 
-That repair is not part of the flow yet. The misses stand in
-signoff/pending with the sign-off figures.
+A second trial destroyed every signal wire after the same repair and
+planned the whole bank again as the route stage does, with the SRAMs typed
+as core cells. Global routing then ended without overflow and detailed
+routing clean after seven rounds, but the extracted slow-corner setup read
+-2.311 ns, worse than before the repair. The repair had sized the changed
+nets from wire-load models (EST-0027), and the new routing no longer
+follows the row buffers' detours. Neither trial is part of the flow, and
+the misses stand in signoff/pending with the sign-off figures.
 
