@@ -23,3 +23,4 @@ bank branches with repeaters and root balance,top-cts-01,rci_top,cts,-0.240,-1.3
 south arm density and layer adjustments,top-route-01,rci_top,global and detailed route,0.094,0.000,0.021,0,0,912520,45118,uncommitted flow
 clock nets renamed apart from their buffers,top-route-02,rci_top,route and final,0.132,0.000,0.025,0,0,911547,45089,uncommitted flow
 routed bank views,top-final-01,rci_top,final,-0.107,-0.170,0.020,0,0,905092,44646,uncommitted flow
+first whole sign-off runs,signoff-01,both,signoff,-1.610,-229.3,-0.005,0,0,,,47720c3
