@@ -50,7 +50,14 @@ targets (bank 59.0%, top aspect 1.016, north channel 39.36 um), four-state
 reset, IR drop per rail (0.268% on VDD and 0.178% on VSS for bank and top
 together) and latency (9 cycles in each bank).
 
+The kit's antenna deck passes a gate that only a higher metal joins to a
+diode, and sign-off's own antenna check has no gate areas for the bank's
+inputs. A copy of the deck that counts no diode (the sed edit of
+``antenna.drc`` given in the sign-off notes, run by ``klayout -b -r`` on
+build/rci_top/6_final.gds with the top cell rci_top) took 14 minutes on
+the top's GDS, banks included, and reported no item in any category.
+
 Not run: the top's whole run after the configuration changes (only the
-checks named above), ``make signoff`` from end to end in one go, and the
-stricter antenna deck on the top's GDS. The IR figures come from supplies
-taken as ideal at every pin shape on the level's top layer.
+checks named above), and ``make signoff`` from end to end in one go. The
+IR figures come from supplies taken as ideal at every pin shape on the
+level's top layer.

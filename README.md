@@ -32,7 +32,7 @@ miss stands in signoff/pending with its figure.
 | bank hold, fast corner, routed | met | met | `signoff run`, bank |
 | bank DRC, LVS, antennas | clean | clean | `signoff run`, bank |
 | static IR drop per rail, bank plus top | within 3% (1.5% a level) | 0.27% VDD, 0.18% VSS | `make check-ir` |
-| top DRC, LVS, antennas | clean | clean | `signoff run`, top |
+| top DRC, LVS, antennas | clean | clean; the stricter antenna deck finds none | `signoff run`, top; signoff-01 |
 | bank slew and load at the SRAM pins | within Liberty | 24 pins over slew, 40 over load | `signoff run`, bank |
 | bank utilization (cells over core less SRAMs, routed) | at least 56% | 59.0% | bank-route-05 |
 | SRAM clock lead over the flip-flops, slow corner | about 0.8 ns | 0.85 to 0.94 ns | `make bank-sram-lead` |
