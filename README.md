@@ -65,7 +65,9 @@ for both modes, and both levels from RTL to GDS, with no router violation
 and no antenna left. Each level's whole sign-off run passes DRC, LVS,
 antennas, IR drop, gate simulation, power, the grid, the macros and every
 constraint check, and the bank's also passes equivalence, crossings and its
-clock tree. The own checks pass on the routed levels: scan shift through
+clock tree. The top's equivalence, structure and crossings checks failed in
+its whole run on configuration alone and pass in separate runs after the
+fix (signoff-01). The own checks pass on the routed levels: scan shift through
 every chain, TopMetal2 spacing, floorplan targets, four-state reset, static
 IR drop per rail (0.27% on VDD and 0.18% on VSS, bank and top added) and
 latency per bank.
@@ -79,6 +81,8 @@ Open:
 - the top's setup miss in the admission filter, one hold miss into a
   count-min SRAM, one clock pin over the slew limit and one net over its
   load limit (run top-final-01).
+- IR drop is judged with ideal supplies at every pin shape of a level's
+  top layer, which understates a real bump or pad feed.
 - `make signoff` has not yet run from end to end in one go. Its parts ran
   one by one on the same databases: both levels' `signoff run --record`
   and every own check.
