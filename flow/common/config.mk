@@ -15,6 +15,9 @@ export ADDITIONAL_LIBS += $(foreach m,$(RCI_SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# wire RC fitted to sign-off's extraction, in place of the platform's
+export LAYER_PARASITICS_FILE = $(RCI_FLOW)/common/parasitics.tcl
+
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0

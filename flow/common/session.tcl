@@ -7,7 +7,7 @@ proc open_level {odb} {
     }
   }
   read_db $odb
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
 }
 
 # A command fails on any warning that it prints, so that a name in the SDC
