@@ -7,10 +7,10 @@ export VERILOG_FILES = $(addprefix $(RCI_ROOT)/,$(RCI_BANK_RTL))
 export SDC_FILE = $(RCI_ROOT)/constraints/rci_bank.func.sdc
 
 # floorplan
-export DIE_AREA = 0 0 1240.32 997.92
-export CORE_AREA = 4.8 3.78 1235.52 994.14
+export DIE_AREA = 0 0 1240.32 1001.70
+export CORE_AREA = 4.8 3.78 1235.52 997.92
 export RCI_ROWS = u_tag0 u_tag1 u_heat u_bitmap
-export RCI_STRIP = 37.8
+export RCI_STRIP = 41.58
 export RCI_CHANNEL = 37.8
 export RCI_HALO = 3.84 3.78
 export RCI_PLACEMENT = u_tag0:R0:any u_tag1:R0:any u_heat:R0:any u_bitmap:R0:any

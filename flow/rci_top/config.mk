@@ -20,8 +20,8 @@ export SYNTH_BLACKBOXES = rci_bank
 export SYNTH_CANONICALIZE_TCL = $(RCI_FLOW)/rci_top/synth.tcl
 
 # floorplan
-export DIE_AREA = 0 0 2650.56 2608.2
-export CORE_AREA = 4.8 3.78 2645.76 2604.42
+export DIE_AREA = 0 0 2650.56 2615.76
+export CORE_AREA = 4.8 3.78 2645.76 2611.98
 export RCI_BAND = 604.8
 export RCI_SOUTH_ARM = 160.32
 export RCI_NORTH_ARM = 40.0
