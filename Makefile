@@ -27,7 +27,7 @@ FLOORPLAN_INPUTS = flow/common/tracks.tcl flow/common/fastroute.tcl \
 	flow/common/tapcell.tcl flow/common/scan.tcl flow/common/macros.tcl \
 	flow/common/pdn.tcl flow/common/check_pdn.tcl flow/$(1)/floorplan.tcl \
 	flow/$(1)/pins.tcl flow/$(1)/pdn.tcl flow/$(1)/scan.tcl
-PLACE_INPUTS = flow/common/check_sdc.tcl flow/common/session.tcl flow/common/repair.tcl \
+PLACE_INPUTS = flow/common/parasitics.tcl flow/common/layer_rc.tcl flow/common/check_sdc.tcl flow/common/session.tcl flow/common/repair.tcl \
 	flow/common/detail_place.tcl flow/common/report_place.tcl flow/$(1)/place.tcl \
 	constraints/$(1).shift.sdc $(wildcard flow/$(1)/rows.tcl flow/$(1)/pre_place.tcl \
 	flow/$(1)/detail_place.tcl)
@@ -35,7 +35,7 @@ CTS_INPUTS = flow/common/clock.tcl flow/common/report_timing.tcl flow/$(1)/pre_c
 	flow/$(1)/cts.tcl
 ROUTE_INPUTS = flow/common/port_buffers.tcl $(wildcard flow/$(1)/global_route.tcl \
 	flow/$(1)/post_global_route.tcl flow/$(1)/pre_detail_route.tcl)
-FINAL_INPUTS = flow/common/final.tcl $(wildcard flow/$(1)/eco.tcl)
+FINAL_INPUTS = flow/common/final.tcl flow/common/eco.tcl $(wildcard flow/$(1)/eco_global_route.tcl)
 
 # global routing must end without overflow, which the router checks, and
 # with slack above these floors before detailed routing starts. Setup at
@@ -106,8 +106,19 @@ build/$(1)/route.done: build/$(1)/route.sum
 build/$(1)/final.sum: build/$(1)/route.done FORCE
 	$$(call digest,build/$(1)/route.sum $(FINAL_INPUTS))
 
+# The routed level is extracted by sign-off and repaired once more from
+# that extraction (flow/common/eco.tcl), which routes the changed nets
+# again. The final report and the GDS are then written from the repaired
+# database.
 build/$(1)/final.done: build/$(1)/final.sum
 	$(call ORFS,$(1)) PRE_FINAL_REPORT_TCL=$(RCI_ROOT)/flow/common/final.tcl do-finish
+	cp $(call RESULTS,$(1))/6_final.odb build/$(1)/6_routed.odb
+	signoff run signoff/$(1).toml --only parasitics -D final=6_routed \
+		--out build/$(1)/eco_extraction -j $(THREADS_$(1)) > build/$(1)/eco_extraction.log
+	$(call RUN,$(1),flow/common/eco.tcl,7_eco) RCI_ODB=$(RCI_ROOT)/build/$(1)/6_routed.odb \
+		RCI_SPEF=$(RCI_ROOT)/build/$(1)/eco_extraction/parasitics/CORNER.spef \
+		RCI_ECO_ODB=$(RCI_ROOT)/$(call RESULTS,$(1))/6_1_fill.odb
+	$(call ORFS,$(1)) PRE_FINAL_REPORT_TCL=$(RCI_ROOT)/flow/common/final.tcl do-6_report
 	$(call ORFS,$(1)) do-gds
 	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
 		cp $(call RESULTS,$(1))/$$$$file build/$(1)/$$$$file; \

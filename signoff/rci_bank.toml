@@ -2,10 +2,15 @@ include = "signoff/rci_bank.limits.toml"
 design = "designs/rci_bank.json"
 patience = 2
 
+# the level as the final stage leaves it; its ECO step reads sign-off's
+# extraction of the routed level before the ECO (-D final=5_route)
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/rci_bank/1_synth.v"
-odb = "build/rci_bank/6_final.odb"
-gds = "build/rci_bank/6_final.gds"
+odb = "build/rci_bank/$final.odb"
+gds = "build/rci_bank/$final.gds"
 
 [[mode]]
 name = "func"

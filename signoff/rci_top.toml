@@ -2,10 +2,15 @@ include = "signoff/rci_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the level as the final stage leaves it; its ECO step reads sign-off's
+# extraction of the routed level before the ECO (-D final=5_route)
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/rci_top/1_synth.v"
-odb = "build/rci_top/6_final.odb"
-gds = "build/rci_top/6_final.gds"
+odb = "build/rci_top/$final.odb"
+gds = "build/rci_top/$final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,153 @@
+# ECO on the routed level: timing and electrical repair from sign-off's
+# extraction, then routing of the nets that the repair changed.
+#
+# Inputs: RCI_ODB, the routed database with fill; RCI_SPEF, sign-off's
+# extraction of that database with CORNER in place of the corner's name;
+# RCI_ECO_ODB, the database to write. Level hooks, where they exist:
+# flow/LEVEL/eco_global_route.tcl is sourced ahead of the incremental
+# global routing and flow/LEVEL/pre_detail_route.tcl ahead of detailed
+# routing.
+#
+# Sign-off's extraction times every net that the repair leaves alone.
+# A net that the repair creates or changes is estimated from its global
+# route with the flow's wire RC (flow/common/parasitics.tcl), which is
+# fitted to the same extraction. The resizer takes only global-routing
+# estimates while the incremental router runs (EST-0104 otherwise), so
+# those are made first and the extraction is read over them.
+source $::env(RCI_FLOW)/common/session.tcl
+source $::env(RCI_FLOW)/common/repair.tcl
+
+open_level $::env(RCI_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(RCI_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
+set block [ord::get_db_block]
+
+# sign-off's names of the flow's corners
+set ::eco_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+
+proc eco_parasitics {} {
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    set spef [string map [list CORNER [dict get $::eco_corners $corner]] $::env(RCI_SPEF)]
+    if {![file exists $spef]} {
+      error "eco: no extraction $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report {when} {
+  puts [format "eco %s: setup %.3f ns (TNS %.3f), hold %.3f ns, slew violations %d, capacitance violations %d" \
+    $when [expr {1e9 * [sta::worst_slack_cmd max]}] \
+    [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e9 * [sta::worst_slack_cmd min]}] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+
+# cell masters and places
+proc eco_state {} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient]]
+  }
+  return $insts
+}
+
+# repair with the incremental global router following every change
+remove_fillers
+set insts_before [eco_state]
+source $::env(FASTROUTE_TCL)
+set hook $::env(RCI_FLOW)/$::env(DESIGN_NAME)/eco_global_route.tcl
+if {[file exists $hook]} {
+  source $hook
+}
+global_route -start_incremental
+if {[info procs eco_global_route_started] ne ""} {
+  eco_global_route_started
+}
+
+eco_parasitics
+eco_report before
+report_checks -path_delay max -group_path_count 1 -format end -corner slow
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+remove_buffer_chains
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_report repaired
+
+# only the new and resized cells are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $insts_before $name]} continue
+  if {[lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+global_route -end_incremental
+if {[info procs eco_global_route_ended] ne ""} {
+  eco_global_route_ended
+}
+
+# The incremental router takes the wires off every net that the repair
+# changed or whose cells moved. Routing only those nets against the wires
+# that stay stalled on a trial of the routed bank: 83 shorts at SRAM pin
+# edges, where a changed net dropped from Metal5 through Metal4 beside the
+# SRAM's supply pins, stayed for four rounds. The router therefore routes
+# every signal net again, once the incremental router has planned the
+# changed nets, along the global routes that the route stage planned for
+# the unchanged nets and the incremental router for the rest.
+set insts_after [eco_state]
+set moved 0
+dict for {name state} $insts_after {
+  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
+    incr moved
+  }
+}
+set unrouted 0
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  } else {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $moved cells new, resized or moved; $unrouted nets unrouted by the repair, $rerouted more routed again"
+
+set hook $::env(RCI_FLOW)/$::env(DESIGN_NAME)/pre_detail_route.tcl
+if {[file exists $hook]} {
+  source $hook
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+  -drc_report_iter_step 5]
+detailed_route {*}$route_args
+
+# antennas as in the route stage: diodes, then the router again
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set left [regexp -all {violation type} [read $report]]
+close $report
+if {$left} {
+  error "eco: detailed routing left $left violations"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RCI_ECO_ODB)
