@@ -1,5 +1,8 @@
 OWN := build/signoff/own
-SIGNOFF_JOBS ?= 8
+# the two levels run side by side: the bank's run is the shorter, and the
+# top's is mostly its DRC deck
+SIGNOFF_JOBS_rci_bank ?= 6
+SIGNOFF_JOBS_rci_top ?= 8
 CHECK_THREADS ?= 4
 PYTHON_EXE ?= python3
 
@@ -15,9 +18,11 @@ OWN_CHECKS := flat_timing:flat-timing four_state:four-state scan_shift:scan-shif
 signoff: build/rci_bank/views.done build/rci_top/final.done
 	mkdir -p $(OWN)
 	rm -f $(OWN)/*.log $(OWN)/*.status
-	for level in rci_bank rci_top; do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(OWN)/$$level.log || true; \
-	done
+	signoff run signoff/rci_bank.toml -j $(SIGNOFF_JOBS_rci_bank) --record \
+		> $(OWN)/rci_bank.log 2>&1 & \
+	signoff run signoff/rci_top.toml -j $(SIGNOFF_JOBS_rci_top) --record \
+		> $(OWN)/rci_top.log 2>&1 & \
+	wait; tail -n 3 $(OWN)/rci_bank.log $(OWN)/rci_top.log
 	for entry in $(OWN_CHECKS); do \
 		status=0; \
 		$(MAKE) --no-print-directory check-$${entry#*:} || status=$$?; \
