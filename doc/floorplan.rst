@@ -35,22 +35,22 @@ leaves at the west end of the heat row is open to cells and to upright wires.
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 784.48 x 191.34
      - R0
-     - 4.80, 79.38
+     - 4.80, 83.16
    * - ``u_tag1``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 784.48 x 191.34
      - R0
-     - 4.80, 309.96
+     - 4.80, 313.74
    * - ``u_heat``
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - 685.49 x 219.77
      - R0
-     - 103.68, 540.54
+     - 103.68, 544.32
    * - ``u_bitmap``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - 784.48 x 191.34
      - R0
-     - 4.80, 801.36
+     - 4.80, 805.14
 
 Each macro has a keep-out of 3.84 um (8 sites) at its sides and 3.78 um (one
 row) above and below, where the rows are cut. The SRAMs obstruct Metal1 to
@@ -96,7 +96,7 @@ the row's length plus the two keep-outs, and rounded up to whole rows.
      - ``u_request``, ``u_response``, 171 port buffers
      - 18,080
      - 27,900
-     - 10 rows, 37.8 um
+     - 11 rows, 41.58 um
    * - side column
      - ``u_table`` with 32 entries, ``u_update``
      - 189,760
@@ -105,6 +105,15 @@ the row's length plus the two keep-outs, and rounded up to whole rows.
 
 A tag channel needs 13,700 / 0.6 / 784.48 = 29.1 um of rows and 7.6 um of
 keep-out, so 10 rows. The heat row is shorter and borrows the pocket.
+
+The main strip had 10 rows as well until global routing after repair
+overflowed at the pin edge of ``u_tag1`` (run bank-route-06). The global
+router's tiles are 7.2 um high from the die's origin, and with a 10-row
+strip the pin edges stood 0.18 to 2.16 um above a tile boundary, so the tile
+that holds an SRAM's pins lay mostly inside the SRAM, where Metal2 and
+Metal4 are blocked. An 11th row lifts every SRAM by 3.78 um, and the pin
+edges now stand 3.96, 4.14, 4.32 and 5.94 um above a tile boundary (run
+bank-route-07).
 
 Outline
 ~~~~~~~
@@ -116,7 +125,8 @@ tree and repair to that, and 6,400 um2 for 880 tie cells: 349,900 um2.
 
 The core height follows from the stack: the strip, four channels and the four
 SRAMs (793.79 um), each macro on a row boundary, give 988.92 um, rounded up to
-262 rows, 990.36 um. The width holds the projected area at 64% of the core
+262 rows, 990.36 um (992.70 um and 263 rows, 994.14 um, once the strip has
+its 11th row). The width holds the projected area at 64% of the core
 less the SRAMs, which leaves margin above the specification's 56% if the tree
 and repair add less than 15%:
 
@@ -127,7 +137,7 @@ and repair add less than 15%:
 Placement by row (run bank-place-05) keeps each channel's logic between its
 SRAM's pins and the side column, which needed another 43,000 um2 of free
 rows, so the core was widened by 72 um (150 sites) to 1,230.72 um. The
-routed bank fills 59.0% of the core less the SRAMs.
+routed bank fills 59.9% of the core less the SRAMs (run bank-route-07).
 
 .. list-table:: Bank outline
    :header-rows: 1
@@ -135,14 +145,14 @@ routed bank fills 59.0% of the core less the SRAMs.
    * - item
      - value
    * - die
-     - 1,240.32 x 997.92 um
+     - 1,240.32 x 1,001.70 um
    * - core
-     - 1,230.72 x 990.36 um, inset 4.80 um at the sides and 3.78 um top and
+     - 1,230.72 x 994.14 um, inset 4.80 um at the sides and 3.78 um top and
        bottom
    * - SRAM area
      - 600,957 um2
    * - core less SRAMs
-     - 617,899 um2
+     - 622,562 um2
    * - side column
      - 374.24 um
 
@@ -190,8 +200,8 @@ The tree is built by the stock tree builder from sg13g2_buf_2, _4 and _8,
 with clusters of at most 8 sinks. The SRAM clock pins are taken off the
 clock net before it and hang afterwards on a branch of their own, which
 taps the tree net whose arrival puts them about 0.8 ns ahead of the
-flip-flops' mean at the slow corner. The routed bank measures 0.85 to
-0.94 ns (``make bank-sram-lead``). Clock gates (sg13g2_slgcp_1) stand in
+flip-flops' mean at the slow corner. The routed bank measures 0.935 to
+1.041 ns (``make bank-sram-lead``, run bank-route-07). Clock gates (sg13g2_slgcp_1) stand in
 the tree, and one root that the builder gave 16 branches is split in two
 before routing to keep the fanout limit of 8. Placement is timed with ideal
 clocks.

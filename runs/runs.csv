@@ -24,3 +24,5 @@ south arm density and layer adjustments,top-route-01,rci_top,global and detailed
 clock nets renamed apart from their buffers,top-route-02,rci_top,route and final,0.132,0.000,0.025,0,0,911547,45089,uncommitted flow
 routed bank views,top-final-01,rci_top,final,-0.107,-0.170,0.020,0,0,905092,44646,uncommitted flow
 first whole sign-off runs,signoff-01,both,signoff,-1.610,-229.3,-0.005,0,0,,,47720c3
+fitted wire RC,bank-route-06,rci_bank,global route (overflow after repair),0.103,,,9,,,,6d79fc8
+main strip one row taller and ECO step,bank-route-07,rci_bank,route final and ECO,0.084,0.000,0.050,0,0,373008,19527,3856418
