@@ -316,7 +316,7 @@ a strip at each side of the die. The count-min SRAMs end the two horizontal
 arms, against the north banks, with their pin edges down toward the logic of
 the band.
 
-.. list-table:: Top macros (core origin at 4.80, 3.78 um)
+.. list-table:: Top macros (core origin at 4.80, 3.78 um; from the floorplan of run top-final-02)
    :header-rows: 1
 
    * - instance
@@ -326,11 +326,11 @@ the band.
    * - ``u_bank0``
      - R0
      - north-west
-     - 65.28, 1606.50
+     - 65.28, 1610.28
    * - ``u_bank1``
      - MY
      - north-east
-     - 1272.96, 1606.50
+     - 1344.96, 1610.28
    * - ``u_bank2``
      - MX
      - south-west
@@ -338,15 +338,15 @@ the band.
    * - ``u_bank3``
      - R180
      - south-east
-     - 1333.44, 3.78
+     - 1405.44, 3.78
    * - ``u_admission/u_cm0``
      - R0
      - west end of the band
-     - 4.80, 1383.48
+     - 4.80, 1387.26
    * - ``u_admission/u_cm1``
      - R0
      - east end of the band
-     - 1815.84, 1383.48
+     - 1959.84, 1387.26
 
 Arms
 ~~~~
@@ -394,7 +394,9 @@ The banks make the die wide enough that the plan's south arm of about
 160 um meets the aspect ratio. With S = 160.32 um (334 sites) the band needs
 603.7 um, taken as 604.80 um (160 rows), which holds the projection at 64.9%
 and gives an aspect ratio of 1.041 with the first bank outline. The wider
-bank adds 144 um to the die, whose aspect ratio is then 1.016. The plan's band of about 340 um would
+bank adds 144 um to the die, whose aspect ratio is then 1.016, and the
+bank's taller main strip (run bank-route-07) adds 7.56 um to its height,
+for an aspect ratio of 1.013. The plan's band of about 340 um would
 hold about half the projection. The south arm carries the 205 south pins
 within its width. The north arm is 39.36 um after the banks are snapped to
 the site grid, and a hard placement blockage keeps it free of cells. The
@@ -406,9 +408,9 @@ side strips (60.48 um) are open to the placer.
    * - item
      - value
    * - die
-     - 2,650.56 x 2,608.20 um, aspect ratio 1.016
+     - 2,650.56 x 2,615.76 um, aspect ratio 1.013
    * - core
-     - 2,640.96 x 2,600.64 um, inset 4.80 um at the sides and 3.78 um top and
+     - 2,640.96 x 2,608.20 um, inset 4.80 um at the sides and 3.78 um top and
        bottom
    * - band
      - 604.80 um
@@ -423,10 +425,10 @@ Pins
 ~~~~
 
 The south pins (``ahb_*``, ``clk``, ``rst_n``, ``scan_*``, ``host_*``, 205
-in all) are centred on the south arm, from x = 1204.32 to 1302.24 um, on
+in all) are centred on the south arm, from x = 1276.32 to 1374.24 um, on
 Metal2 and Metal4 alternately, one track apart. The east pins (``wr_*``,
 ``prom_*``, 149 in all) are centred on the lower half of the band below
-``u_cm1``, from y = 1121.82 to 1183.98 um, on Metal3 and Metal5 alternately.
+``u_cm1``, from y = 1125.60 to 1187.76 um, on Metal3 and Metal5 alternately.
 
 Power grid
 ~~~~~~~~~~
@@ -582,9 +584,16 @@ Routed results
 --------------
 
 Both levels route without global-routing overflow and end detailed routing
-with no violation. The figures below are the flow's own extraction (runs
-bank-route-05 and top-final-01). Sign-off extracts again with max and min
-RC, and its figures stand in signoff/pending.
+with no violation. The flow estimates wires with RC fitted to sign-off's
+extraction of routed levels (``flow/common/parasitics.tcl``, fitted by
+``scripts/fit_layer_rc.py``; run bank-route-06): the platform's own values
+gave Metal5 less than half of its extracted capacitance, and repairs before
+routing then sized drivers for too little wire. The final stage has sign-off
+extract the routed level, repairs it once more from that extraction and
+routes it again (``flow/common/eco.tcl``). The figures below are the flow's
+own extraction after that step (runs bank-route-07 and top-final-02);
+sign-off extracts again with max and min RC, and its figures are in the
+README.
 
 .. list-table:: Routed results
    :header-rows: 1
@@ -596,21 +605,19 @@ RC, and its figures stand in signoff/pending.
      - setup WNS, slow (ns)
      - hold WNS, fast (ns)
    * - ``rci_bank``
-     - 19,096
-     - 364,861
-     - 59.0%
-     - -0.915
-     - +0.030
+     - 19,527
+     - 373,008
+     - 59.9%
+     - +0.304
+     - +0.051
    * - ``rci_top``
-     - 44,646
-     - 905,092
-     - 56.0%
-     - -0.107
-     - +0.020
+     - 45,181
+     - 913,803
+     - 56.5%
+     - +0.234
+     - +0.038
 
-The bank's SRAM clock pins run 0.85 to 0.94 ns ahead of its flip-flops at
-the slow corner. The bank misses on write paths into the SRAMs and on the
-reset's recovery into u_tag1's read registers, whose drivers were sized
-before routing. The top's utilization counts its cells over the core less
+The bank's SRAM clock pins run 0.935 to 1.041 ns ahead of its flip-flops at
+the slow corner. The top's utilization counts its cells over the core less
 the banks and count-min SRAMs, and has no target. ``make images`` draws the
 routed levels into runs/rci_bank.png and runs/rci_top.png.
