@@ -1,8 +1,9 @@
 OWN := build/signoff/own
-# the two levels run side by side: the bank's run is the shorter, and the
-# top's is mostly its DRC deck
-SIGNOFF_JOBS_rci_bank ?= 6
-SIGNOFF_JOBS_rci_top ?= 8
+# The bank's run comes first: the top's LVS and levels checks read the
+# bank's finished report. Side by side (run signoff-02) the top found the
+# bank's folder emptied by its own run ('nothing shows that this macro is
+# clean'), and one of the top's DRC decks was killed for memory.
+SIGNOFF_JOBS ?= 8
 CHECK_THREADS ?= 4
 PYTHON_EXE ?= python3
 
@@ -18,11 +19,10 @@ OWN_CHECKS := flat_timing:flat-timing four_state:four-state scan_shift:scan-shif
 signoff: build/rci_bank/views.done build/rci_top/final.done
 	mkdir -p $(OWN)
 	rm -f $(OWN)/*.log $(OWN)/*.status
-	signoff run signoff/rci_bank.toml -j $(SIGNOFF_JOBS_rci_bank) --record \
-		> $(OWN)/rci_bank.log 2>&1 & \
-	signoff run signoff/rci_top.toml -j $(SIGNOFF_JOBS_rci_top) --record \
-		> $(OWN)/rci_top.log 2>&1 & \
-	wait; tail -n 3 $(OWN)/rci_bank.log $(OWN)/rci_top.log
+	for level in rci_bank rci_top; do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record 2>&1 \
+			| tee $(OWN)/$$level.log || true; \
+	done
 	for entry in $(OWN_CHECKS); do \
 		status=0; \
 		$(MAKE) --no-print-directory check-$${entry#*:} || status=$$?; \
