@@ -2,8 +2,9 @@ OWN := build/signoff/own
 # The bank's run comes first: the top's LVS and levels checks read the
 # bank's finished report. Side by side (run signoff-02) the top found the
 # bank's folder emptied by its own run ('nothing shows that this macro is
-# clean'), and one of the top's DRC decks was killed for memory.
-SIGNOFF_JOBS ?= 8
+# clean'). Each of the top's DRC decks holds up to 23 GB; with 8 jobs the
+# kernel killed four of them for memory, so the runs take 5 jobs.
+SIGNOFF_JOBS ?= 5
 CHECK_THREADS ?= 4
 PYTHON_EXE ?= python3
 
