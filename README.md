@@ -11,43 +11,49 @@ in all.
 
 ![rci_top routed](runs/rci_top.png)
 
-The picture is the routed top (run top-final-01): the four bank placements,
+The picture is the routed top (run top-final-02): the four bank placements,
 the count-min SRAMs in the west and east arms, the hub band and the south
-arm. runs/rci_bank.png shows the routed bank (run bank-route-05), with its
+arm. runs/rci_bank.png shows the routed bank (run bank-route-07), with its
 four SRAM rows, their channels and the side column that joins them.
 
 ## Targets and results
 
-Figures come from the RTL of commit 7b64de1, the flow of commit 46c9f11 and
-the runs named. Nothing is signed off. Both levels are taken through
-routing and GDS by `make`, each has had a whole `signoff run`, and each
+Figures come from the RTL of commit 7b64de1, the flow of commit 24802e0
+and the runs named. `make signoff` ran from end to end (run signoff-02), and
+nothing is signed off. The bank ends SIGNOFF OPEN on one SRAM output 0.84 fF
+over its load. The top's run ended SIGNOFF FAIL: the kernel killed four of its
+DRC decks for memory (8 jobs, up to 23 GB a deck), its LVS stopped
+because it read the bank's report folder while the bank's own run was
+rewriting it, and its slack, clocks and electrical checks failed only on
+pending rows that described the previous top, which are now removed. Each
 miss stands in signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | host command rate, workload run | at least 99.5% | 99.9% | bench `+test=workload` |
 | command to response, bank 0 to 3 | at most 10 cycles | 9, 9, 9, 9 | bench `+test=latency` |
-| bank setup, slow corner, routed | met | -1.610 ns (488 endpoints) | `signoff run`, bank |
-| bank recovery, slow corner, routed | met | -1.037 ns (31 endpoints) | `signoff run`, bank |
-| bank hold, fast corner, routed | met | met | `signoff run`, bank |
-| bank DRC, LVS, antennas | clean | clean | `signoff run`, bank |
-| static IR drop per rail, bank plus top | within 3% (1.5% a level) | 0.27% VDD, 0.18% VSS | `make check-ir` |
-| top DRC, LVS, antennas | clean | clean; the stricter antenna deck finds none | `signoff run`, top; signoff-01 |
-| bank slew and load at the SRAM pins | within Liberty | 24 pins over slew, 40 over load | `signoff run`, bank |
-| bank utilization (cells over core less SRAMs, routed) | at least 56% | 59.0% | bank-route-05 |
-| SRAM clock lead over the flip-flops, slow corner | about 0.8 ns | 0.85 to 0.94 ns | `make bank-sram-lead` |
-| top setup, slow corner, routed | met | -0.559 ns (30 endpoints) | `signoff run`, top |
-| top hold, fast corner, routed | met | -0.005 ns (1 endpoint) | `signoff run`, top |
-| top clock-pin slew at typical | at most 150 ps | 247 ps at 1 of 8,510 pins | `signoff run`, top |
-| flat timing, four placements, slow func setup | met | -1.734 to -1.736 ns | `make check-flat-timing` |
-| flat timing, fast func hold | met | -0.045 ns at the top, +0.004 ns in the banks | `make check-flat-timing` |
-| scan shift through every chain, routed netlists | pass | pass (2 bank chains, 8 top chains of 2,689) | `make check-scan-shift` |
+| bank setup, slow corner, routed | met | +0.084 ns | signoff-02, bank |
+| bank hold, fast corner, routed | met | +0.050 ns | signoff-02, bank |
+| bank DRC, LVS, antennas | clean | clean | signoff-02, bank |
+| bank slew at the SRAM pins | within Liberty | met | signoff-02, bank |
+| bank load at the SRAM outputs | at most 64 fF | 64.84 fF at 1 pin (u_tag1 A_DOUT[47]) | signoff-02, bank |
+| static IR drop per rail, bank plus top | within 3% (1.5% a level) | each level passes its own IR check (signoff-02); the sum over both levels was not taken for this layout | `make check-ir` |
+| top setup, slow corner, routed | met | +0.133 ns | signoff-02, top |
+| top hold, fast corner, routed | met | +0.014 ns | signoff-02, top |
+| top clock-pin slew at typical | at most 150 ps | met | signoff-02, top |
+| top DRC, LVS, antennas | clean | not judged: DRC decks were killed for memory; LVS stopped (see Status); antennas clean; the stricter antenna deck finds one net at 201.7 | signoff-02, top |
+| bank utilization (cells over core less SRAMs, routed) | at least 56% | 59.9% | bank-route-07 |
+| SRAM clock lead over the flip-flops, slow corner | about 0.8 ns | 0.935 to 1.041 ns | `make bank-sram-lead`, bank-route-07 |
+| flat timing, four placements, slow func setup | met | -0.064 ns in each placement (TNS -1.064 ns) | `make check-flat-timing` |
+| flat timing, fast func hold | met | +0.015 ns | `make check-flat-timing` |
+| flat timing, fast shift hold and removal | met | -0.000 ns, rst_n into u_reset_sync.stages[1] | `make check-flat-timing` |
+| scan shift through every chain, routed netlists | pass | pass (2 bank chains of 1,626 to 1,627, 8 top chains of 2,689) | `make check-scan-shift` |
 | TopMetal2 spacing (TM2.bR), both GDS | pass | pass, no line wider than 5 um | `make check-tm2` |
-| top aspect ratio | at most 1.2 | 1.016 | `make check-floorplan-targets` |
+| top aspect ratio | at most 1.2 | 1.013 | `make check-floorplan-targets` |
 | plain channel between partitions (north arm) | at most 40 um | 39.36 um | `make check-floorplan-targets` |
 | control outputs known after reset, four-state | pass | pass | `make check-four-state` |
-| bench mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | `signoff run --only mutants` |
-| RTL lines / branches covered | 90% / 90% | 100% / 99.7% | `signoff run --only coverage` |
+| bench mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | signoff-02, top |
+| RTL lines / branches covered | 90% / 90% | 100% / 99.7% | signoff-02, top |
 | protocol models | pass | pass (2.3 M and 22.8 M states) | `make model`, model/README.rst |
 | top cells, first synthesis | about 16,000 | 32,216 | top-synth-02 |
 
@@ -61,31 +67,41 @@ Closed: the specification (doc/plan.rst, doc/interface.rst,
 doc/floorplan.rst), the review table (doc/design_review.rst), the two Murphi
 models, the reference model and its recorded cases, the full RTL, the
 top-level testbench with its mutant and coverage bars met, the constraints
-for both modes, and both levels from RTL to GDS, with no router violation
-and no antenna left. Each level's whole sign-off run passes DRC, LVS,
-antennas, IR drop, gate simulation, power, the grid, the macros and every
-constraint check, and the bank's also passes equivalence, crossings and its
-clock tree. The top's equivalence, structure and crossings checks failed in
-its whole run on configuration alone and pass in separate runs after the
-fix (signoff-01). The own checks pass on the routed levels: scan shift through
-every chain, TopMetal2 spacing, floorplan targets, four-state reset, static
-IR drop per rail (0.27% on VDD and 0.18% on VSS, bank and top added) and
-latency per bank.
+for both modes, and both levels from RTL to GDS under `make`, with no router
+violation and no antenna left. The flow estimates wires with RC fitted to
+sign-off's extraction, and its final stage repairs each routed level once
+more from sign-off's extraction (an ECO step) and routes it again. In
+signoff-02 every check of the bank passes but its load at one SRAM output,
+and the top passes slack, clocks, electrical, antennas, IR drop, gate
+simulation, equivalence, crossings, power and every constraint check. The
+own checks, run by their make targets on the same results, pass: scan shift
+through every chain, TopMetal2 spacing, floorplan targets, four-state reset
+and latency per bank; clock slew has no limit to judge.
 
 Open:
-- the bank's slow-corner setup and recovery misses and the slew and load
-  misses at its SRAM pins, because no repair runs on the routed bank yet. A
-  repair from extracted parasitics reached +0.042 ns, but the incremental
-  detailed routing after it stopped on the routed wires (run bank-route-05).
-  Flat timing shows the same misses in all four placements.
-- the top's setup miss in the admission filter, one hold miss into a
-  count-min SRAM, one clock pin over the slew limit and one net over its
-  load limit (run top-final-01).
+- one SRAM output of the bank, u_tag1's A_DOUT[47], drives 64.84 fF
+  against its limit of 64 fF at the slow corner. The ECO step's repair left
+  it on its global-routing estimate (run bank-route-07). The top's levels
+  check stays open while the bank's run is OPEN.
+- the top's DRC and LVS in a whole run. In signoff-02 four DRC decks were
+  killed for memory and LVS read the bank's report while the bank's run
+  was rewriting it; `make signoff` now runs the two levels one after the
+  other, on five jobs each. A run of the top alone was started after it and had not ended
+  when these figures were written.
+- the sum of IR drop over both levels (`make check-ir`) for this layout,
+  which reads the top's finished report.
+- flat timing of the four placements: setup -0.064 ns inside each bank
+  placement on a write path into u_tag1 that the bank alone meets, where
+  the flat clock tree puts that SRAM's clock pin 1.43 ns ahead of the
+  launching register; -0.021 ns on scan_en into the banks' read registers
+  in func; and a removal check at the top's reset synchronizer that reads
+  -0.000 ns in shift at the fast corner.
 - IR drop is judged with ideal supplies at every pin shape of a level's
   top layer, which understates a real bump or pad feed.
-- `make signoff` has not yet run from end to end in one go. Its parts ran
-  one by one on the same databases: both levels' `signoff run --record`
-  and every own check.
+- the stricter antenna deck of the sign-off notes (a copy of the kit's
+  deck that counts no diode, run by hand on the top's GDS) reports one net
+  at a cumulative ratio of 201.7 against 200, at x = 1,352 um and y = 1,007 um; the
+  notes let a ratio up to 220 stand. It is a probe, not a make target.
 
 signoff/pending lists every open item with its figure.
 
@@ -113,6 +129,11 @@ four-state simulation, scan shift, TopMetal2 spacing, clock slew, IR drop per
 rail, floorplan targets and latency per bank), and prints one table. It
 fails on a level that does not end SIGNOFF PASS or OPEN, or on an own check
 that fails without a row in signoff/pending.
+
+The final stage of each level (`make bank-final`, `make top-final`) ends in
+an ECO step: `signoff run --only parasitics` extracts the routed level, and
+flow/common/eco.tcl repairs slew, load, setup and hold on that extraction
+and routes the level again.
 
 Other targets: `make bank-final`, `make top-final` and the stages before
 them, `make bank-views` (LEF and one Liberty view a corner, each from an
