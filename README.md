@@ -41,7 +41,7 @@ miss stands in signoff/pending with its figure.
 | top setup, slow corner, routed | met | +0.133 ns | signoff-02, top |
 | top hold, fast corner, routed | met | +0.014 ns | signoff-02, top |
 | top clock-pin slew at typical | at most 150 ps | met | signoff-02, top |
-| top DRC, LVS, antennas | clean | not judged: DRC decks were killed for memory; LVS stopped (see Status); antennas clean; the stricter antenna deck finds one net at 201.7 | signoff-02, top |
+| top DRC, LVS, antennas | clean | DRC not judged yet (see Status); LVS clean (signoff-03); antennas clean; the stricter antenna deck finds one net at 201.7 | signoff-02, signoff-03 |
 | bank utilization (cells over core less SRAMs, routed) | at least 56% | 59.9% | bank-route-07 |
 | SRAM clock lead over the flip-flops, slow corner | about 0.8 ns | 0.935 to 1.041 ns | `make bank-sram-lead`, bank-route-07 |
 | flat timing, four placements, slow func setup | met | -0.064 ns in each placement (TNS -1.064 ns) | `make check-flat-timing` |
@@ -83,11 +83,12 @@ Open:
   against its limit of 64 fF at the slow corner. The ECO step's repair left
   it on its global-routing estimate (run bank-route-07). The top's levels
   check stays open while the bank's run is OPEN.
-- the top's DRC and LVS in a whole run. In signoff-02 four DRC decks were
-  killed for memory and LVS read the bank's report while the bank's run
-  was rewriting it; `make signoff` now runs the two levels one after the
-  other, on five jobs each. A run of the top alone was started after it and had not ended
-  when these figures were written.
+- the top's DRC in a whole run. In signoff-02 four DRC decks were killed
+  for memory and LVS read the bank's report while the bank's run was
+  rewriting it; `make signoff` now runs the two levels one after the other,
+  on five jobs each. A run of the top alone on five jobs (signoff-03)
+  passed LVS and every other check that had ended, but its DRC had not
+  ended when these figures were written.
 - the sum of IR drop over both levels (`make check-ir`) for this layout,
   which reads the top's finished report.
 - flat timing of the four placements: setup -0.064 ns inside each bank
