@@ -28,4 +28,4 @@ fitted wire RC,bank-route-06,rci_bank,global route (overflow after repair),0.103
 main strip one row taller and ECO step,bank-route-07,rci_bank,route final and ECO,0.084,0.000,0.050,0,0,373008,19527,3856418
 top on the new bank with fitted wire RC and ECO step,top-final-02,rci_top,synth to final and ECO,0.133,0.000,0.014,0,0,913803,45181,3856418
 make signoff with both levels side by side,signoff-02,both,signoff (top FAIL: DRC deck killed for memory; LVS read no bank report),0.084,0.000,0.014,0,,,,24802e0
-top alone after signoff-02 on five jobs,signoff-03,rci_top,signoff (DRC not ended at landing),0.133,0.000,0.014,0,,913803,45181,66190e5
+top alone after signoff-02 on five jobs,signoff-03,rci_top,signoff (passes all but levels; DRC and LVS failed on stale rows),0.133,0.000,0.014,0,0,913803,45181,66190e5

@@ -29,7 +29,7 @@ rci_top,exceptions,5
 rci_top,hold_slack_ns,0.014224
 rci_top,max_delays_ns,8.51
 rci_top,period_ns,8.51
-rci_top,power_mw,43.2663
+rci_top,power_mw,112.07
 rci_top,setup_slack_ns,0.132808
 rci_top,synth_cells,39239
 rci_top,timed_endpoints,61129

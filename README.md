@@ -21,12 +21,16 @@ four SRAM rows, their channels and the side column that joins them.
 Figures come from the RTL of commit 7b64de1, the flow of commit 24802e0
 and the runs named. `make signoff` ran from end to end (run signoff-02), and
 nothing is signed off. The bank ends SIGNOFF OPEN on one SRAM output 0.84 fF
-over its load. The top's run ended SIGNOFF FAIL: the kernel killed four of its
+over its load. The top's run there ended SIGNOFF FAIL: the kernel killed four of its
 DRC decks for memory (8 jobs, up to 23 GB a deck), its LVS stopped
 because it read the bank's report folder while the bank's own run was
 rewriting it, and its slack, clocks and electrical checks failed only on
-pending rows that described the previous top, which are now removed. Each
-miss stands in signoff/pending with its figure.
+pending rows that described the previous top. A run of the top alone on
+five jobs (signoff-03) then passed every check but the levels check, which
+waits on the bank, and DRC and LVS, which failed only on the rows that
+described their stops in signoff-02; those rows are removed, and
+`make signoff` now runs the levels one after the other on five jobs each.
+Each miss stands in signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,11 +41,11 @@ miss stands in signoff/pending with its figure.
 | bank DRC, LVS, antennas | clean | clean | signoff-02, bank |
 | bank slew at the SRAM pins | within Liberty | met | signoff-02, bank |
 | bank load at the SRAM outputs | at most 64 fF | 64.84 fF at 1 pin (u_tag1 A_DOUT[47]) | signoff-02, bank |
-| static IR drop per rail, bank plus top | within 3% (1.5% a level) | each level passes its own IR check (signoff-02); the sum over both levels was not taken for this layout | `make check-ir` |
-| top setup, slow corner, routed | met | +0.133 ns | signoff-02, top |
-| top hold, fast corner, routed | met | +0.014 ns | signoff-02, top |
+| static IR drop per rail, bank plus top | within 3% (1.5% a level) | VDD 0.266%, VSS 0.204% | `make check-ir` after signoff-03 |
+| top setup, slow corner, routed | met | +0.133 ns | signoff-02 and signoff-03, top |
+| top hold, fast corner, routed | met | +0.014 ns | signoff-02 and signoff-03, top |
 | top clock-pin slew at typical | at most 150 ps | met | signoff-02, top |
-| top DRC, LVS, antennas | clean | DRC not judged yet (see Status); LVS clean (signoff-03); antennas clean; the stricter antenna deck finds one net at 201.7 | signoff-02, signoff-03 |
+| top DRC, LVS, antennas | clean | clean; the stricter antenna deck finds one net at 201.7 | signoff-03 |
 | bank utilization (cells over core less SRAMs, routed) | at least 56% | 59.9% | bank-route-07 |
 | SRAM clock lead over the flip-flops, slow corner | about 0.8 ns | 0.935 to 1.041 ns | `make bank-sram-lead`, bank-route-07 |
 | flat timing, four placements, slow func setup | met | -0.064 ns in each placement (TNS -1.064 ns) | `make check-flat-timing` |
@@ -72,8 +76,10 @@ violation and no antenna left. The flow estimates wires with RC fitted to
 sign-off's extraction, and its final stage repairs each routed level once
 more from sign-off's extraction (an ECO step) and routes it again. In
 signoff-02 every check of the bank passes but its load at one SRAM output,
-and the top passes slack, clocks, electrical, antennas, IR drop, gate
-simulation, equivalence, crossings, power and every constraint check. The
+and in signoff-03 the top passes DRC, LVS, slack, clocks, electrical,
+antennas, IR drop, gate simulation, equivalence, crossings, power and every
+constraint check. IR drop summed over both levels is 0.266% on VDD and
+0.204% on VSS. The
 own checks, run by their make targets on the same results, pass: scan shift
 through every chain, TopMetal2 spacing, floorplan targets, four-state reset
 and latency per bank; clock slew has no limit to judge.
@@ -83,14 +89,10 @@ Open:
   against its limit of 64 fF at the slow corner. The ECO step's repair left
   it on its global-routing estimate (run bank-route-07). The top's levels
   check stays open while the bank's run is OPEN.
-- the top's DRC in a whole run. In signoff-02 four DRC decks were killed
-  for memory and LVS read the bank's report while the bank's run was
-  rewriting it; `make signoff` now runs the two levels one after the other,
-  on five jobs each. A run of the top alone on five jobs (signoff-03)
-  passed LVS and every other check that had ended, but its DRC had not
-  ended when these figures were written.
-- the sum of IR drop over both levels (`make check-ir`) for this layout,
-  which reads the top's finished report.
+- `make signoff` in its new order (the levels one after the other, five
+  jobs each) has not yet run from end to end; signoff-02 and signoff-03
+  together ran every check of both levels and every own check on the
+  present layouts.
 - flat timing of the four placements: setup -0.064 ns inside each bank
   placement on a write path into u_tag1 that the bank alone meets, where
   the flat clock tree puts that SRAM's clock pin 1.43 ns ahead of the
