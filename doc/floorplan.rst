@@ -590,7 +590,12 @@ extraction of routed levels (``flow/common/parasitics.tcl``, fitted by
 gave Metal5 less than half of its extracted capacitance, and repairs before
 routing then sized drivers for too little wire. The final stage has sign-off
 extract the routed level, repairs it once more from that extraction and
-routes it again (``flow/common/eco.tcl``). The figures below are the flow's
+routes it again (``flow/common/eco.tcl``). Ahead of that repair, each SRAM
+output whose extracted load at the slow corner reaches half of its Liberty
+limit gets a buffer beside its pin: the resizer judges loads on its
+global-routing estimates, which left one such net 0.84 fF over the limit
+in run bank-route-07, and routing every net again added up to 22.5 fF to
+an SRAM output without a buffer in run bank-route-08. The figures below are the flow's
 own extraction after that step (runs bank-route-07 and top-final-02);
 sign-off extracts again with max and min RC, and its figures are in the
 README.

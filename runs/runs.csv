@@ -30,3 +30,4 @@ top on the new bank with fitted wire RC and ECO step,top-final-02,rci_top,synth 
 make signoff with both levels side by side,signoff-02,both,signoff (top FAIL: DRC deck killed for memory; LVS read no bank report),0.084,0.000,0.014,0,,,,24802e0
 top alone after signoff-02 on five jobs,signoff-03,rci_top,signoff (passes all but levels; DRC and LVS failed on stale rows),0.133,0.000,0.014,0,0,913803,45181,66190e5
 flat timing with the flow platform Liberty,flat-timing-02,both,flat timing (signoff-02 layouts),0.083,0.000,0.034,,,,,
+SRAM outputs buffered at 90% in the ECO step,bank-route-08,rci_bank,final and ECO (electrical: u_heat A_DOUT[12] 74.9 fF),0.324,0.000,0.053,0,0,373171,19542,

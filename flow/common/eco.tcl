@@ -25,14 +25,18 @@ set block [ord::get_db_block]
 # sign-off's names of the flow's corners
 set ::eco_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 
+proc eco_spef {corner} {
+  set spef [string map [list CORNER [dict get $::eco_corners $corner]] $::env(RCI_SPEF)]
+  if {![file exists $spef]} {
+    error "eco: no extraction $spef"
+  }
+  return $spef
+}
+
 proc eco_parasitics {} {
   estimate_parasitics -global_routing
   foreach corner $::env(CORNERS) {
-    set spef [string map [list CORNER [dict get $::eco_corners $corner]] $::env(RCI_SPEF)]
-    if {![file exists $spef]} {
-      error "eco: no extraction $spef"
-    }
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [eco_spef $corner]
   }
 }
 
@@ -54,7 +58,100 @@ proc eco_state {} {
   return $insts
 }
 
-# repair with the incremental global router following every change
+# cells placed and not new or resized are locked, and placed again after
+proc eco_lock_placed {{before {}}} {
+  set ::eco_locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {$before ne ""} {
+      set name [$inst getName]
+      if {![dict exists $before $name]} continue
+      if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend ::eco_locked $inst
+  }
+}
+
+proc eco_unlock {} {
+  foreach inst $::eco_locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Liberty limit of a macro's output pin, from the slow corner's view
+proc eco_cap_limit {master pin} {
+  unset -nocomplain found
+  if {![dict exists $::eco_cap_limits $master]} {
+    set limits {}
+    foreach lib $::env(SLOW_LIB_FILES) {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      if {![regexp "cell\\s*\\(\\s*\"?$master\"?\\s*\\)" $text]} continue
+      set found $lib
+      foreach {- value} [regexp -all -inline {max_capacitance\s*:\s*"?([0-9.eE+-]+)"?\s*;} $text] {
+        lappend limits [expr {$value < 1e-6 ? $value * 1e12 : $value}]
+      }
+    }
+    if {![info exists found]} {
+      error "eco: no Liberty cell $master in SLOW_LIB_FILES"
+    }
+    # a view without a load limit, such as a partition's, has nothing to meet
+    dict set ::eco_cap_limits $master [expr {[llength $limits] ? [tcl::mathfunc::min {*}$limits] : ""}]
+  }
+  return [dict get $::eco_cap_limits $master]
+}
+set ::eco_cap_limits {}
+
+# A buffer at each macro output pin whose extracted load at the slow
+# corner passes ratio of its limit, placed beside the pin. The resizer
+# estimates both nets again from their global routes.
+proc eco_buffer_macro_outputs {ratio} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set scene [sta::find_scene slow]
+  set buffered {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set limit [eco_cap_limit [$master getName] [[$iterm getMTerm] getName]]
+      if {$limit eq ""} continue
+      set net [[$iterm getNet] getName]
+      set load [expr {[[get_nets $net] capacitance $scene max] * 1e12}]
+      if {$load < $ratio * $limit} continue
+      lassign [$iterm getAvgXY] - x y
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - 4 * $dbu}]
+      } else {
+        set y [expr {[$box yMax] + $dbu}]
+      }
+      set name eco_macro_out_[llength $buffered]
+      insert_buffer -net [get_nets $net] -buffer_cell sg13g2_buf_4 -buffer_name $name \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      if {[[[$inst findITerm [[$iterm getMTerm] getName]] getNet] getName] eq $net} {
+        error "eco: $net still driven by [$inst getName] after its buffer"
+      }
+      puts [format "eco: %s at %s/%s, load %.4f pF of %.4f" $name [$inst getName] \
+        [[$iterm getMTerm] getName] $load $limit]
+      lappend buffered $net
+    }
+  }
+  puts "eco: [llength $buffered] macro outputs buffered"
+}
+
+# The resizer repairs loads on its global-routing estimates, which read some
+# long SRAM output nets below sign-off's extraction: after the ECO of run
+# bank-route-07, u_tag1's A_DOUT[47] stood at 64.84 fF against the SRAM's
+# 64 fF. And the routing of every net again below changes loads: in run
+# bank-route-08 the extracted load of one SRAM output that had no buffer
+# grew by 22.5 fF (u_heat's A_DOUT[12], 48.8 to 71.3 fF of wire). Each
+# macro output whose extracted load at the slow corner reaches half of its
+# limit therefore gets a buffer at its pin first. Then follows the repair,
+# with the incremental global router following every change.
 remove_fillers
 set insts_before [eco_state]
 source $::env(FASTROUTE_TCL)
@@ -71,6 +168,15 @@ eco_parasitics
 eco_report before
 report_checks -path_delay max -group_path_count 1 -format end -corner slow
 
+# insert_buffer legalizes each buffer with the detailed placer, which
+# stopped on a floating-point exception (in pointOffMacro) while no
+# detailed placement had run in the session. One with every cell locked
+# sets the placer up first and moves nothing.
+eco_lock_placed
+detailed_placement
+eco_unlock
+eco_buffer_macro_outputs 0.5
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 remove_buffer_chains
@@ -78,20 +184,9 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_report repaired
 
 # only the new and resized cells are legalized
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $insts_before $name]} continue
-  if {[lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+eco_lock_placed $insts_before
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_unlock
 check_placement
 
 global_route -end_incremental
@@ -136,7 +231,10 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 
 detailed_route {*}$route_args
 
 # antennas as in the route stage: diodes, then the router again
-for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+# (repair_antennas returns true with no violation left, so the count of
+# check_antennas decides a round)
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -135,8 +135,9 @@ that fails without a row in signoff/pending.
 
 The final stage of each level (`make bank-final`, `make top-final`) ends in
 an ECO step: `signoff run --only parasitics` extracts the routed level, and
-flow/common/eco.tcl repairs slew, load, setup and hold on that extraction
-and routes the level again.
+flow/common/eco.tcl buffers each macro output whose extracted load reaches
+half of its Liberty limit, repairs slew, load, setup and hold on that
+extraction and routes the level again.
 
 Other targets: `make bank-final`, `make top-final` and the stages before
 them, `make bank-views` (LEF and one Liberty view a corner, each from an
