@@ -50,6 +50,19 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
+# final report, GDS and copies of the level's final database and views
+# from ORFS's 6_1_fill.odb
+define WRITE_FINAL
+	$(call ORFS,$(1)) PRE_FINAL_REPORT_TCL=$(RCI_ROOT)/flow/common/final.tcl do-6_report
+	$(call ORFS,$(1)) do-gds
+	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
+		cp $(call RESULTS,$(1))/$$$$file build/$(1)/$$$$file; \
+	done
+	$(call RUN,$(1),flow/common/report_timing.tcl,6_report_timing) RCI_PARASITICS=extracted \
+		RCI_ODB=$(RCI_ROOT)/build/$(1)/6_final.odb RCI_SPEF=$(RCI_ROOT)/build/$(1)/6_final.spef \
+		RCI_REPORT=$(RCI_ROOT)/build/$(1)/6_final.rpt
+endef
+
 # stages of one level
 define level
 build/$(1)/synth.done: build/$(1)/synth.sum
@@ -118,19 +131,29 @@ build/$(1)/final.done: build/$(1)/final.sum
 	$(call RUN,$(1),flow/common/eco.tcl,7_eco) RCI_ODB=$(RCI_ROOT)/build/$(1)/6_routed.odb \
 		RCI_SPEF=$(RCI_ROOT)/build/$(1)/eco_extraction/parasitics/CORNER.spef \
 		RCI_ECO_ODB=$(RCI_ROOT)/$(call RESULTS,$(1))/6_1_fill.odb
-	$(call ORFS,$(1)) PRE_FINAL_REPORT_TCL=$(RCI_ROOT)/flow/common/final.tcl do-6_report
-	$(call ORFS,$(1)) do-gds
-	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
-		cp $(call RESULTS,$(1))/$$$$file build/$(1)/$$$$file; \
-	done
-	$(call RUN,$(1),flow/common/report_timing.tcl,6_report_timing) RCI_PARASITICS=extracted \
-		RCI_ODB=$(RCI_ROOT)/build/$(1)/6_final.odb RCI_SPEF=$(RCI_ROOT)/build/$(1)/6_final.spef \
-		RCI_REPORT=$(RCI_ROOT)/build/$(1)/6_final.rpt
+	$(call WRITE_FINAL,$(1))
+	touch $$@
+
+# The ECO step routes every signal net again, which moves slack on long
+# nets. The touch-up (flow/common/touchup.tcl) reads sign-off's extraction
+# of the level as the ECO left it, repairs setup by sizing and hold if it
+# misses, and routes again only the nets of the cells that changed.
+build/$(1)/touchup.sum: build/$(1)/final.done FORCE
+	$$(call digest,build/$(1)/final.sum flow/common/touchup.tcl)
+
+build/$(1)/touchup.done: build/$(1)/touchup.sum
+	cp build/$(1)/6_final.odb build/$(1)/6_eco.odb
+	signoff run signoff/$(1).toml --only parasitics -D final=6_eco \
+		--out build/$(1)/touchup_extraction -j $(THREADS_$(1)) > build/$(1)/touchup_extraction.log
+	$(call RUN,$(1),flow/common/touchup.tcl,8_touchup) RCI_ODB=$(RCI_ROOT)/build/$(1)/6_eco.odb \
+		RCI_SPEF=$(RCI_ROOT)/build/$(1)/touchup_extraction/parasitics/CORNER.spef \
+		RCI_TOUCHUP_ODB=$(RCI_ROOT)/$(call RESULTS,$(1))/6_1_fill.odb
+	$(call WRITE_FINAL,$(1))
 	touch $$@
 
 # abstract and timing views of the routed level, one corner a session
-build/$(1)/views.sum: build/$(1)/final.done FORCE
-	$$(call digest,build/$(1)/final.sum flow/common/abstract.tcl)
+build/$(1)/views.sum: build/$(1)/touchup.done FORCE
+	$$(call digest,build/$(1)/touchup.sum flow/common/abstract.tcl)
 
 build/$(1)/views.done: build/$(1)/views.sum
 	for corner in slow typ fast; do \
@@ -151,8 +174,8 @@ endef
 
 .PHONY: help
 help:
-	@echo "bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final bank-views bank-placed-views bank-sram-lead"
-	@echo "top-synth top-floorplan top-place top-check top-cts top-route top-final top-views"
+	@echo "bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final bank-touchup bank-views bank-placed-views bank-sram-lead"
+	@echo "top-synth top-floorplan top-place top-check top-cts top-route top-final top-touchup top-views"
 	@echo "views: hand-off views of both levels in build/handoff"
 	@echo "signoff check-faults check-flat-timing check-four-state check-scan-shift check-tm2"
 	@echo "check-clock-slew check-ir check-floorplan-targets check-latency"
@@ -167,7 +190,7 @@ build/rci_bank/floorplan.sum: build/rci_bank/synth.done FORCE
 
 $(eval $(call level,rci_bank))
 
-.PHONY: bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final \
+.PHONY: bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final bank-touchup \
 	bank-views
 bank-synth: build/rci_bank/synth.done
 bank-floorplan: build/rci_bank/floorplan.done
@@ -175,6 +198,7 @@ bank-place: build/rci_bank/place.done
 bank-cts: build/rci_bank/cts.done
 bank-route: build/rci_bank/route.done
 bank-final: build/rci_bank/final.done
+bank-touchup: build/rci_bank/touchup.done
 bank-check: build/rci_bank/check.done
 bank-views: build/rci_bank/views.done
 
@@ -196,7 +220,7 @@ bank-placed-views: build/rci_bank/placed_views.done
 
 # how far the SRAM clock pins run ahead of the flip-flops, routed
 .PHONY: bank-sram-lead
-bank-sram-lead: build/rci_bank/final.done
+bank-sram-lead: build/rci_bank/touchup.done
 	$(call RUN,rci_bank,flow/rci_bank/report_sram_lead.tcl,6_sram_lead) | grep '^sram clock' \
 		| tee build/rci_bank/6_sram_lead.rpt
 
@@ -210,7 +234,8 @@ build/rci_top/floorplan.sum: build/rci_top/synth.done build/rci_bank/views.done 
 
 $(eval $(call level,rci_top))
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-views
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-touchup \
+	top-views
 top-synth: build/rci_top/synth.done
 top-floorplan: build/rci_top/floorplan.done
 top-place: build/rci_top/place.done
@@ -218,6 +243,7 @@ top-check: build/rci_top/check.done
 top-cts: build/rci_top/cts.done
 top-route: build/rci_top/route.done
 top-final: build/rci_top/final.done
+top-touchup: build/rci_top/touchup.done
 top-views: build/rci_top/views.done
 
 # hand-off views of both levels
@@ -234,7 +260,7 @@ views: build/rci_bank/views.done build/rci_top/views.done
 
 # pictures of the routed levels, and of the placed ones
 .PHONY: images placed-images
-images: build/rci_bank/final.done build/rci_top/final.done
+images: build/rci_bank/touchup.done build/rci_top/touchup.done
 	export QT_QPA_PLATFORM=offscreen; for level in rci_bank rci_top; do \
 		$(call RUN,$$level,flow/common/image.tcl,image) \
 			RCI_ODB=$(RCI_ROOT)/build/$$level/6_final.odb \

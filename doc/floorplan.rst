@@ -595,7 +595,12 @@ output whose extracted load at the slow corner reaches half of its Liberty
 limit gets a buffer beside its pin: the resizer judges loads on its
 global-routing estimates, which left one such net 0.84 fF over the limit
 in run bank-route-07, and routing every net again added up to 22.5 fF to
-an SRAM output without a buffer in run bank-route-08. The figures below are the flow's
+an SRAM output without a buffer in run bank-route-08. Routing every net
+again also moves slack on long nets (a write path of the bank lost
+0.185 ns in run bank-route-09), so a touch-up stage follows
+(``flow/common/touchup.tcl``): sign-off extracts the level again, setup is
+repaired by sizing cells and hold where it misses, and only the nets of the
+changed cells are routed again. The figures below are the flow's
 own extraction after that step (runs bank-route-07 and top-final-02);
 sign-off extracts again with max and min RC, and its figures are in the
 README.

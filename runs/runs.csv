@@ -31,3 +31,4 @@ make signoff with both levels side by side,signoff-02,both,signoff (top FAIL: DR
 top alone after signoff-02 on five jobs,signoff-03,rci_top,signoff (passes all but levels; DRC and LVS failed on stale rows),0.133,0.000,0.014,0,0,913803,45181,66190e5
 flat timing with the flow platform Liberty,flat-timing-02,both,flat timing (signoff-02 layouts),0.083,0.000,0.034,,,,,
 SRAM outputs buffered at 90% in the ECO step,bank-route-08,rci_bank,final and ECO (electrical: u_heat A_DOUT[12] 74.9 fF),0.324,0.000,0.053,0,0,373171,19542,
+SRAM outputs buffered at half their limit in the ECO step,bank-route-09,rci_bank,final and ECO (sign-off setup -0.075 ns; touch-up by hand +0.086 ns),0.333,0.000,0.052,0,0,374527,19636,f6f7b99

@@ -17,7 +17,7 @@ OWN_CHECKS := flat_timing:flat-timing four_state:four-state scan_shift:scan-shif
 # Every step runs even after a failure, and the summary decides. The own
 # checks read the sign-off reports, so they come after both runs.
 .PHONY: signoff
-signoff: build/rci_bank/views.done build/rci_top/final.done
+signoff: build/rci_bank/views.done build/rci_top/touchup.done
 	mkdir -p $(OWN)
 	rm -f $(OWN)/*.log $(OWN)/*.status
 	for level in rci_bank rci_top; do \

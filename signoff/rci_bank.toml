@@ -2,8 +2,9 @@ include = "signoff/rci_bank.limits.toml"
 design = "designs/rci_bank.json"
 patience = 2
 
-# the level as the final stage leaves it; its ECO step reads sign-off's
-# extraction of the routed level before the ECO (-D final=5_route)
+# the level as the touch-up leaves it. The final stage's ECO step reads
+# sign-off's extraction of the routed level (-D final=6_routed), and the
+# touch-up that of the level after the ECO (-D final=6_eco).
 [vars]
 final = "6_final"
 

@@ -137,9 +137,13 @@ The final stage of each level (`make bank-final`, `make top-final`) ends in
 an ECO step: `signoff run --only parasitics` extracts the routed level, and
 flow/common/eco.tcl buffers each macro output whose extracted load reaches
 half of its Liberty limit, repairs slew, load, setup and hold on that
-extraction and routes the level again.
+extraction and routes the level again. A touch-up stage follows
+(`make bank-touchup`, `make top-touchup`, flow/common/touchup.tcl): sign-off
+extracts the level as the ECO left it, setup is repaired by sizing cells
+and hold where it misses, and only the nets of the changed cells are routed
+again. The views, the images and `make signoff` start from it.
 
-Other targets: `make bank-final`, `make top-final` and the stages before
+Other targets: `make bank-touchup`, `make top-touchup` and the stages before
 them, `make bank-views` (LEF and one Liberty view a corner, each from an
 OpenROAD session of its own), `make bank-sram-lead`, `make images`, and
 `make model` (the two Murphi models, outside CI). `make help` lists them.
