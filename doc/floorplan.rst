@@ -601,7 +601,7 @@ again also moves slack on long nets (a write path of the bank lost
 (``flow/common/touchup.tcl``): sign-off extracts the level again, setup is
 repaired by sizing cells and hold where it misses, and only the nets of the
 changed cells are routed again. The figures below are the flow's
-own extraction after that step (runs bank-route-07 and top-final-02);
+own extraction after those steps (runs bank-route-09 and top-final-03);
 sign-off extracts again with max and min RC, and its figures are in the
 README.
 
@@ -615,19 +615,19 @@ README.
      - setup WNS, slow (ns)
      - hold WNS, fast (ns)
    * - ``rci_bank``
-     - 19,527
-     - 373,008
-     - 59.9%
-     - +0.304
-     - +0.051
+     - 19,636
+     - 374,528
+     - 60.2%
+     - +0.334
+     - +0.053
    * - ``rci_top``
-     - 45,181
-     - 913,803
-     - 56.5%
-     - +0.234
-     - +0.038
+     - 45,039
+     - 910,983
+     - 56.3%
+     - +0.336
+     - +0.037
 
-The bank's SRAM clock pins run 0.935 to 1.041 ns ahead of its flip-flops at
+The bank's SRAM clock pins run 0.941 to 1.043 ns ahead of its flip-flops at
 the slow corner. The top's utilization counts its cells over the core less
 the banks and count-min SRAMs, and has no target. ``make images`` draws the
 routed levels into runs/rci_bank.png and runs/rci_top.png.

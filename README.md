@@ -11,53 +11,47 @@ in all.
 
 ![rci_top routed](runs/rci_top.png)
 
-The picture is the routed top (run top-final-02): the four bank placements,
+The picture is the routed top (run top-final-03): the four bank placements,
 the count-min SRAMs in the west and east arms, the hub band and the south
-arm. runs/rci_bank.png shows the routed bank (run bank-route-07), with its
+arm. runs/rci_bank.png shows the routed bank (run bank-route-09), with its
 four SRAM rows, their channels and the side column that joins them.
 
 ## Targets and results
 
-Figures come from the RTL of commit 7b64de1, the flow of commit 24802e0
-and the runs named. `make signoff` ran from end to end (run signoff-02), and
-nothing is signed off. The bank ends SIGNOFF OPEN on one SRAM output 0.84 fF
-over its load. The top's run there ended SIGNOFF FAIL: the kernel killed four of its
-DRC decks for memory (8 jobs, up to 23 GB a deck), its LVS stopped
-because it read the bank's report folder while the bank's own run was
-rewriting it, and its slack, clocks and electrical checks failed only on
-pending rows that described the previous top. A run of the top alone on
-five jobs (signoff-03) then passed every check but the levels check, which
-waits on the bank, and DRC and LVS, which failed only on the rows that
-described their stops in signoff-02; those rows are removed, and
-`make signoff` now runs the levels one after the other on five jobs each.
-Each miss stands in signoff/pending with its figure.
+Figures come from the RTL of commit 7b64de1, the flow of commit cdcd65f
+and the runs named. `make signoff` ran from end to end in its present order
+(run signoff-04): the bank ends SIGNOFF PASS, and the top
+ended SIGNOFF FAIL on one clock pin whose slew at the typical corner is
+157.55 ps against 150 ps, with every other check passed, DRC, LVS and the
+levels check among them. That item now stands in signoff/pending, and a
+run of the top alone on the same layout with that row (signoff-05) ends
+was started after it. Flat timing misses by 0.086 ns in one placement, on scan_en in
+func. Each miss stands in signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | host command rate, workload run | at least 99.5% | 99.9% | bench `+test=workload` |
 | command to response, bank 0 to 3 | at most 10 cycles | 9, 9, 9, 9 | bench `+test=latency` |
-| bank setup, slow corner, routed | met | +0.084 ns | signoff-02, bank |
-| bank hold, fast corner, routed | met | +0.050 ns | signoff-02, bank |
-| bank DRC, LVS, antennas | clean | clean | signoff-02, bank |
-| bank slew at the SRAM pins | within Liberty | met | signoff-02, bank |
-| bank load at the SRAM outputs | at most 64 fF | 64.84 fF at 1 pin (u_tag1 A_DOUT[47]) | signoff-02, bank |
-| static IR drop per rail, bank plus top | within 3% (1.5% a level) | VDD 0.266%, VSS 0.204% | `make check-ir` after signoff-03 |
-| top setup, slow corner, routed | met | +0.133 ns | signoff-02 and signoff-03, top |
-| top hold, fast corner, routed | met | +0.014 ns | signoff-02 and signoff-03, top |
-| top clock-pin slew at typical | at most 150 ps | met | signoff-02, top |
-| top DRC, LVS, antennas | clean | clean; the stricter antenna deck finds one net at 201.7 | signoff-03 |
-| bank utilization (cells over core less SRAMs, routed) | at least 56% | 59.9% | bank-route-07 |
-| SRAM clock lead over the flip-flops, slow corner | about 0.8 ns | 0.935 to 1.041 ns | `make bank-sram-lead`, bank-route-07 |
-| flat timing, four placements, slow func setup | met | -0.064 ns in each placement (TNS -1.064 ns) | `make check-flat-timing` |
-| flat timing, fast func hold | met | +0.015 ns | `make check-flat-timing` |
-| flat timing, fast shift hold and removal | met | -0.000 ns, rst_n into u_reset_sync.stages[1] | `make check-flat-timing` |
-| scan shift through every chain, routed netlists | pass | pass (2 bank chains of 1,626 to 1,627, 8 top chains of 2,689) | `make check-scan-shift` |
-| TopMetal2 spacing (TM2.bR), both GDS | pass | pass, no line wider than 5 um | `make check-tm2` |
-| top aspect ratio | at most 1.2 | 1.013 | `make check-floorplan-targets` |
-| plain channel between partitions (north arm) | at most 40 um | 39.36 um | `make check-floorplan-targets` |
-| control outputs known after reset, four-state | pass | pass | `make check-four-state` |
-| bench mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | signoff-02, top |
-| RTL lines / branches covered | 90% / 90% | 100% / 99.7% | signoff-02, top |
+| bank setup, slow corner, routed | met | +0.086 ns | signoff-04, bank |
+| bank hold, fast corner, routed | met | +0.052 ns | signoff-04, bank |
+| bank DRC, LVS, antennas | clean | clean | signoff-04, bank |
+| bank slew and load at the SRAM pins | within Liberty | met; largest unbuffered SRAM output 33.8 fF of wire | signoff-04, bank |
+| static IR drop per rail, bank plus top | within 3% (1.5% a level) | VDD 0.254%, VSS 0.198% | `make check-ir` in signoff-04 |
+| top setup, slow corner, routed | met | +0.220 ns | signoff-04, top |
+| top hold, fast corner, routed | met | +0.013 ns | signoff-04, top |
+| top clock-pin slew at typical | at most 150 ps | 157.55 ps at 1 of 8,510 pins (u_crossbar.g_bank[2].u_port.u_host_queue.count[2]) | signoff-04, top |
+| top DRC, LVS, antennas | clean | clean (run on the top of top-final-03); the stricter antenna deck was last run on the top of top-final-02 (one net at 201.7) | signoff-04, top |
+| bank utilization (cells over core less SRAMs, routed) | at least 56% | 60.2% | bank-route-09 |
+| SRAM clock lead over the flip-flops, slow corner | about 0.8 ns | 0.941 to 1.043 ns | `make bank-sram-lead`, bank-route-09 |
+| flat timing, four placements, slow func setup | met | -0.086 ns in u_bank2 (scan_en into the bank, TNS -4.053 ns); +0.072, +0.049, +0.054 ns in u_bank0, 1 and 3 | `make check-flat-timing` in signoff-04 |
+| flat timing, fast hold, func and shift | met | +0.039 ns (fast func) | `make check-flat-timing` in signoff-04 |
+| scan shift through every chain, routed netlists | pass | pass (2 bank chains of 1,626 to 1,627, 8 top chains of 2,689) | `make check-scan-shift` in signoff-04 |
+| TopMetal2 spacing (TM2.bR), both GDS | pass | pass, no line wider than 5 um | `make check-tm2` in signoff-04 |
+| top aspect ratio | at most 1.2 | 1.013 | `make check-floorplan-targets` in signoff-04 |
+| plain channel between partitions (north arm) | at most 40 um | 39.36 um | `make check-floorplan-targets` in signoff-04 |
+| control outputs known after reset, four-state | pass | pass | `make check-four-state` in signoff-04 |
+| bench mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | signoff-04, top |
+| RTL lines / branches covered | 90% / 90% | 100% / 99.7% | signoff-04, top |
 | protocol models | pass | pass (2.3 M and 22.8 M states) | `make model`, model/README.rst |
 | top cells, first synthesis | about 16,000 | 32,216 | top-synth-02 |
 
@@ -73,38 +67,36 @@ models, the reference model and its recorded cases, the full RTL, the
 top-level testbench with its mutant and coverage bars met, the constraints
 for both modes, and both levels from RTL to GDS under `make`, with no router
 violation and no antenna left. The flow estimates wires with RC fitted to
-sign-off's extraction, and its final stage repairs each routed level once
-more from sign-off's extraction (an ECO step) and routes it again. In
-signoff-02 every check of the bank passes but its load at one SRAM output,
-and in signoff-03 the top passes DRC, LVS, slack, clocks, electrical,
-antennas, IR drop, gate simulation, equivalence, crossings, power and every
-constraint check. IR drop summed over both levels is 0.266% on VDD and
-0.204% on VSS. The
-own checks, run by their make targets on the same results, pass: scan shift
-through every chain, TopMetal2 spacing, floorplan targets, four-state reset
-and latency per bank; clock slew has no limit to judge.
+sign-off's extraction. Its final stage repairs each routed level once more
+from sign-off's extraction (an ECO step, which first buffers each SRAM
+output at half of its load limit) and routes it again, and a touch-up stage
+then repairs from a second extraction by sizing and routes only the changed
+nets. `make signoff` ran from end to end (signoff-04): the bank signs off
+(SIGNOFF PASS), and the top passes DRC, LVS, slack, electrical, antennas,
+IR drop, gate simulation, equivalence, crossings, power, levels, mutants,
+coverage and every constraint check. IR drop summed over both levels is
+0.254% on VDD and 0.198% on VSS. The own checks, run by their make targets
+in signoff-04, pass: scan shift through every chain, TopMetal2 spacing,
+floorplan targets, four-state reset and latency per bank; clock slew has no
+limit to judge.
 
 Open:
-- one SRAM output of the bank, u_tag1's A_DOUT[47], drives 64.84 fF
-  against its limit of 64 fF at the slow corner. The ECO step's repair left
-  it on its global-routing estimate (run bank-route-07). The top's levels
-  check stays open while the bank's run is OPEN.
-- `make signoff` in its new order (the levels one after the other, five
-  jobs each) has not yet run from end to end; signoff-02 and signoff-03
-  together ran every check of both levels and every own check on the
-  present layouts.
-- flat timing of the four placements: setup -0.064 ns inside each bank
-  placement on a write path into u_tag1 that the bank alone meets, where
-  the flat clock tree puts that SRAM's clock pin 1.43 ns ahead of the
-  launching register; -0.021 ns on scan_en into the banks' read registers
-  in func; and a removal check at the top's reset synchronizer that reads
-  -0.000 ns in shift at the fast corner.
+- one clock pin of the top, u_crossbar.g_bank[2].u_port.u_host_queue.count[2],
+  reads 157.55 ps of slew at the typical corner against 150 ps. It hangs on
+  an inner net of the tree (clknet_6_10_0_clk_regs: one sg13g2_buf_8, 253 fF).
+  No stage of the flow holds clock-path slew to 150 ps: the SDCs set no
+  clock-path limit, so the own clock-slew check has nothing to judge either.
+- flat timing of the four placements: -0.086 ns (TNS -4.053 ns) in u_bank2
+  on scan_en from the top's port into the bank's scan-enable pins in func.
+  The top alone reads +0.243 ns at that pin with the bank's timing view,
+  0.33 ns better than the flat design; the cause is not found.
 - IR drop is judged with ideal supplies at every pin shape of a level's
   top layer, which understates a real bump or pad feed.
 - the stricter antenna deck of the sign-off notes (a copy of the kit's
-  deck that counts no diode, run by hand on the top's GDS) reports one net
-  at a cumulative ratio of 201.7 against 200, at x = 1,352 um and y = 1,007 um; the
-  notes let a ratio up to 220 stand. It is a probe, not a make target.
+  deck that counts no diode, run by hand) last ran on the top of
+  top-final-02 and reported one net at a cumulative ratio of 201.7 against
+  200; the notes let a ratio up to 220 stand. It is a probe, not a make
+  target, and has not run on the present top.
 
 signoff/pending lists every open item with its figure.
 
