@@ -24,9 +24,9 @@ and the runs named. `make signoff` ran from end to end in its present order
 ended SIGNOFF FAIL on one clock pin whose slew at the typical corner is
 157.55 ps against 150 ps, with every other check passed, DRC, LVS and the
 levels check among them. That item now stands in signoff/pending, and a
-run of the top alone on the same layout with that row (signoff-05) ends
-was started after it. Flat timing misses by 0.086 ns in one placement, on scan_en in
-func. Each miss stands in signoff/pending with its figure.
+run of the top alone on the same layout with that row (signoff-05) was
+started after it. Flat timing misses by 0.086 ns in one placement, on
+scan_en in func. Each miss stands in signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
