@@ -34,3 +34,4 @@ SRAM outputs buffered at 90% in the ECO step,bank-route-08,rci_bank,final and EC
 SRAM outputs buffered at half their limit in the ECO step,bank-route-09,rci_bank,final and ECO (sign-off setup -0.075 ns; touch-up by hand +0.086 ns),0.333,0.000,0.052,0,0,374527,19636,f6f7b99
 top on the bank of bank-route-09 with the touch-up,top-final-03,rci_top,floorplan to touch-up,0.186,0.000,0.039,0,0,910983,45039,cdcd65f
 make signoff end to end with the levels one after the other,signoff-04,both,signoff (bank PASS; top FAIL on one clock pin slew 157.55 ps; flat -0.086 ns on scan_en),0.086,0.000,0.013,0,0,,,cdcd65f
+top alone with the clock-slew row in pending,signoff-05,rci_top,signoff (OPEN: one clock pin slew 157.55 ps),0.220,0.000,0.013,0,0,910983,45039,502c7bb

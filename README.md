@@ -24,9 +24,10 @@ and the runs named. `make signoff` ran from end to end in its present order
 ended SIGNOFF FAIL on one clock pin whose slew at the typical corner is
 157.55 ps against 150 ps, with every other check passed, DRC, LVS and the
 levels check among them. That item now stands in signoff/pending, and a
-run of the top alone on the same layout with that row (signoff-05) was
-started after it. Flat timing misses by 0.086 ns in one placement, on
-scan_en in func. Each miss stands in signoff/pending with its figure.
+run of the top alone on the same layout with that row (signoff-05) ends
+SIGNOFF OPEN with 29 checks passed; `make signoff`'s summary then reads
+every level passed or open. Flat timing misses by 0.086 ns in one
+placement, on scan_en in func. Each miss stands in signoff/pending with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -72,7 +73,7 @@ from sign-off's extraction (an ECO step, which first buffers each SRAM
 output at half of its load limit) and routes it again, and a touch-up stage
 then repairs from a second extraction by sizing and routes only the changed
 nets. `make signoff` ran from end to end (signoff-04): the bank signs off
-(SIGNOFF PASS), and the top passes DRC, LVS, slack, electrical, antennas,
+(SIGNOFF PASS), and the top (SIGNOFF OPEN in signoff-05) passes DRC, LVS, slack, electrical, antennas,
 IR drop, gate simulation, equivalence, crossings, power, levels, mutants,
 coverage and every constraint check. IR drop summed over both levels is
 0.254% on VDD and 0.198% on VSS. The own checks, run by their make targets
