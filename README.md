@@ -36,7 +36,7 @@ placement, on scan_en in func. Each miss stands in signoff/pending with its figu
 | bank setup, slow corner, routed | met | +0.086 ns | signoff-04, bank |
 | bank hold, fast corner, routed | met | +0.052 ns | signoff-04, bank |
 | bank DRC, LVS, antennas | clean | clean | signoff-04, bank |
-| bank slew and load at the SRAM pins | within Liberty | met; largest unbuffered SRAM output 33.8 fF of wire | signoff-04, bank |
+| bank slew and load at the SRAM pins | within Liberty | met | signoff-04, bank |
 | static IR drop per rail, bank plus top | within 3% (1.5% a level) | VDD 0.254%, VSS 0.198% | `make check-ir` in signoff-04 |
 | top setup, slow corner, routed | met | +0.220 ns | signoff-04, top |
 | top hold, fast corner, routed | met | +0.013 ns | signoff-04, top |
@@ -51,8 +51,8 @@ placement, on scan_en in func. Each miss stands in signoff/pending with its figu
 | top aspect ratio | at most 1.2 | 1.013 | `make check-floorplan-targets` in signoff-04 |
 | plain channel between partitions (north arm) | at most 40 um | 39.36 um | `make check-floorplan-targets` in signoff-04 |
 | control outputs known after reset, four-state | pass | pass | `make check-four-state` in signoff-04 |
-| bench mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | signoff-04, top |
-| RTL lines / branches covered | 90% / 90% | 100% / 99.7% | signoff-04, top |
+| bench mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | signoff-05, top |
+| RTL lines / branches covered | 90% / 90% | 100% / 99.7% | signoff-05, top |
 | protocol models | pass | pass (2.3 M and 22.8 M states) | `make model`, model/README.rst |
 | top cells, first synthesis | about 16,000 | 32,216 | top-synth-02 |
 
