@@ -200,8 +200,8 @@ The tree is built by the stock tree builder from sg13g2_buf_2, _4 and _8,
 with clusters of at most 8 sinks. The SRAM clock pins are taken off the
 clock net before it and hang afterwards on a branch of their own, which
 taps the tree net whose arrival puts them about 0.8 ns ahead of the
-flip-flops' mean at the slow corner. The routed bank measures 0.935 to
-1.041 ns (``make bank-sram-lead``, run bank-route-07). Clock gates (sg13g2_slgcp_1) stand in
+flip-flops' mean at the slow corner. The routed bank measures 0.941 to
+1.043 ns (``make bank-sram-lead``, run bank-route-09). Clock gates (sg13g2_slgcp_1) stand in
 the tree, and one root that the builder gave 16 branches is split in two
 before routing to keep the fanout limit of 8. Placement is timed with ideal
 clocks.

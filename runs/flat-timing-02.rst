@@ -24,7 +24,7 @@ Fix: scripts/liberty.tcl reads the standard cells from the flow platform's
 folder, as the flow and sign-off do, and fails if the file is missing.
 
 The same script, on the same layouts and extraction, then reported (output
-folder build/lead/flat2)::
+folder of its own)::
 
   flat_timing: slow func all setup WNS +0.083 ns TNS 0.000 ns, hold WNS +0.173 ns
   flat_timing: slow shift all setup WNS +15.826 ns TNS 0.000 ns, hold WNS +0.094 ns
