@@ -120,9 +120,9 @@ build/$(1)/final.sum: build/$(1)/route.done FORCE
 	$$(call digest,build/$(1)/route.sum $(FINAL_INPUTS))
 
 # The routed level is extracted by sign-off and repaired once more from
-# that extraction (flow/common/eco.tcl), which routes the changed nets
-# again. The final report and the GDS are then written from the repaired
-# database.
+# that extraction (flow/common/eco.tcl), which routes only the nets that
+# the repair touched. The final report and the GDS are then written from
+# the repaired database.
 build/$(1)/final.done: build/$(1)/final.sum
 	$(call ORFS,$(1)) PRE_FINAL_REPORT_TCL=$(RCI_ROOT)/flow/common/final.tcl do-finish
 	cp $(call RESULTS,$(1))/6_final.odb build/$(1)/6_routed.odb
@@ -134,26 +134,9 @@ build/$(1)/final.done: build/$(1)/final.sum
 	$(call WRITE_FINAL,$(1))
 	touch $$@
 
-# The ECO step routes every signal net again, which moves slack on long
-# nets. The touch-up (flow/common/touchup.tcl) reads sign-off's extraction
-# of the level as the ECO left it, repairs setup by sizing and hold if it
-# misses, and routes again only the nets of the cells that changed.
-build/$(1)/touchup.sum: build/$(1)/final.done FORCE
-	$$(call digest,build/$(1)/final.sum flow/common/touchup.tcl)
-
-build/$(1)/touchup.done: build/$(1)/touchup.sum
-	cp build/$(1)/6_final.odb build/$(1)/6_eco.odb
-	signoff run signoff/$(1).toml --only parasitics -D final=6_eco \
-		--out build/$(1)/touchup_extraction -j $(THREADS_$(1)) > build/$(1)/touchup_extraction.log
-	$(call RUN,$(1),flow/common/touchup.tcl,8_touchup) RCI_ODB=$(RCI_ROOT)/build/$(1)/6_eco.odb \
-		RCI_SPEF=$(RCI_ROOT)/build/$(1)/touchup_extraction/parasitics/CORNER.spef \
-		RCI_TOUCHUP_ODB=$(RCI_ROOT)/$(call RESULTS,$(1))/6_1_fill.odb
-	$(call WRITE_FINAL,$(1))
-	touch $$@
-
 # abstract and timing views of the routed level, one corner a session
-build/$(1)/views.sum: build/$(1)/touchup.done FORCE
-	$$(call digest,build/$(1)/touchup.sum flow/common/abstract.tcl)
+build/$(1)/views.sum: build/$(1)/final.done FORCE
+	$$(call digest,build/$(1)/final.sum flow/common/abstract.tcl)
 
 build/$(1)/views.done: build/$(1)/views.sum
 	for corner in slow typ fast; do \
@@ -174,8 +157,8 @@ endef
 
 .PHONY: help
 help:
-	@echo "bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final bank-touchup bank-views bank-placed-views bank-sram-lead"
-	@echo "top-synth top-floorplan top-place top-check top-cts top-route top-final top-touchup top-views"
+	@echo "bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final bank-views bank-placed-views bank-sram-lead"
+	@echo "top-synth top-floorplan top-place top-check top-cts top-route top-final top-views"
 	@echo "views: hand-off views of both levels in build/handoff"
 	@echo "signoff check-faults check-flat-timing check-four-state check-scan-shift check-tm2"
 	@echo "check-clock-slew check-ir check-floorplan-targets check-latency"
@@ -190,7 +173,7 @@ build/rci_bank/floorplan.sum: build/rci_bank/synth.done FORCE
 
 $(eval $(call level,rci_bank))
 
-.PHONY: bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final bank-touchup \
+.PHONY: bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final \
 	bank-views
 bank-synth: build/rci_bank/synth.done
 bank-floorplan: build/rci_bank/floorplan.done
@@ -198,7 +181,6 @@ bank-place: build/rci_bank/place.done
 bank-cts: build/rci_bank/cts.done
 bank-route: build/rci_bank/route.done
 bank-final: build/rci_bank/final.done
-bank-touchup: build/rci_bank/touchup.done
 bank-check: build/rci_bank/check.done
 bank-views: build/rci_bank/views.done
 
@@ -220,7 +202,7 @@ bank-placed-views: build/rci_bank/placed_views.done
 
 # how far the SRAM clock pins run ahead of the flip-flops, routed
 .PHONY: bank-sram-lead
-bank-sram-lead: build/rci_bank/touchup.done
+bank-sram-lead: build/rci_bank/final.done
 	$(call RUN,rci_bank,flow/rci_bank/report_sram_lead.tcl,6_sram_lead) | grep '^sram clock' \
 		| tee build/rci_bank/6_sram_lead.rpt
 
@@ -234,7 +216,7 @@ build/rci_top/floorplan.sum: build/rci_top/synth.done build/rci_bank/views.done 
 
 $(eval $(call level,rci_top))
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final top-touchup \
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-final \
 	top-views
 top-synth: build/rci_top/synth.done
 top-floorplan: build/rci_top/floorplan.done
@@ -243,7 +225,6 @@ top-check: build/rci_top/check.done
 top-cts: build/rci_top/cts.done
 top-route: build/rci_top/route.done
 top-final: build/rci_top/final.done
-top-touchup: build/rci_top/touchup.done
 top-views: build/rci_top/views.done
 
 # hand-off views of both levels
@@ -260,7 +241,7 @@ views: build/rci_bank/views.done build/rci_top/views.done
 
 # pictures of the routed levels, and of the placed ones
 .PHONY: images placed-images
-images: build/rci_bank/touchup.done build/rci_top/touchup.done
+images: build/rci_bank/final.done build/rci_top/final.done
 	export QT_QPA_PLATFORM=offscreen; for level in rci_bank rci_top; do \
 		$(call RUN,$$level,flow/common/image.tcl,image) \
 			RCI_ODB=$(RCI_ROOT)/build/$$level/6_final.odb \

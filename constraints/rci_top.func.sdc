@@ -5,6 +5,11 @@ create_clock -name clk -period 8.51 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# Clock pins must stay within 150 ps at typical. The flow repairs at the
+# slow corner, where the tree buffers' output slew is 1.53 to 1.64 times
+# the typical one, so this limit is 150 ps times 1.53 less 15%.
+set_max_transition 0.195 -clock_path [get_clocks clk]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -18,8 +23,11 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # drivers and loads
 # the top's timing views leave out the clock driver, because
-# write_timing_model would add its delay to every arc of the view.
-if {[info exists ::rci_timing_views]} {
+# write_timing_model would add its delay to every arc of the view. Their
+# setup arcs are timed at the largest input slew that the views allow.
+if {[info exists ::rci_view_input_slew]} {
+  set_input_transition $::rci_view_input_slew [all_inputs -no_clocks]
+} elseif {[info exists ::rci_timing_views]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 } else {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -5,6 +5,11 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# Clock pins must stay within 150 ps at typical. The flow repairs at the
+# slow corner, where the tree buffers' output slew is 1.53 to 1.64 times
+# the typical one, so this limit is 150 ps times 1.53 less 15%.
+set_max_transition 0.195 -clock_path [get_clocks clk]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

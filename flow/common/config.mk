@@ -55,3 +55,8 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # routing and fill, later stages
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# views
+# Every input of a level's timing view may take this slew from the parent,
+# and the view's setup arcs are timed at it.
+export RCI_VIEW_INPUT_SLEW = 0.25

@@ -1,5 +1,5 @@
 # ECO on the routed level: timing and electrical repair from sign-off's
-# extraction, then routing of the nets that the repair changed.
+# extraction, then routing of only the nets that the repair touched.
 #
 # Inputs: RCI_ODB, the routed database with fill; RCI_SPEF, sign-off's
 # extraction of that database with CORNER in place of the corner's name;
@@ -56,6 +56,23 @@ proc eco_state {} {
       [$inst getOrient]]
   }
   return $insts
+}
+
+# the pins of each signal net
+proc eco_connections {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
 }
 
 # cells placed and not new or resized are locked, and placed again after
@@ -146,14 +163,13 @@ proc eco_buffer_macro_outputs {ratio} {
 # The resizer repairs loads on its global-routing estimates, which read some
 # long SRAM output nets below sign-off's extraction: after the ECO of run
 # bank-route-07, u_tag1's A_DOUT[47] stood at 64.84 fF against the SRAM's
-# 64 fF. And the routing of every net again below changes loads: in run
-# bank-route-08 the extracted load of one SRAM output that had no buffer
-# grew by 22.5 fF (u_heat's A_DOUT[12], 48.8 to 71.3 fF of wire). Each
-# macro output whose extracted load at the slow corner reaches half of its
-# limit therefore gets a buffer at its pin first. Then follows the repair,
-# with the incremental global router following every change.
+# 64 fF. Each macro output whose extracted load at the slow corner reaches
+# half of its limit therefore gets a buffer at its pin first. Then follow
+# the clock nets and the repair, with the incremental global router
+# following every change.
 remove_fillers
 set insts_before [eco_state]
+set nets_before [eco_connections]
 source $::env(FASTROUTE_TCL)
 set hook $::env(RCI_FLOW)/$::env(DESIGN_NAME)/eco_global_route.tcl
 if {[file exists $hook]} {
@@ -166,7 +182,8 @@ if {[info procs eco_global_route_started] ne ""} {
 
 eco_parasitics
 eco_report before
-report_checks -path_delay max -group_path_count 1 -format end -corner slow
+report_checks -path_delay max -group_path_count 3 -format end -corner slow
+report_checks -path_delay min -group_path_count 3 -format end -corner fast
 
 # insert_buffer legalizes each buffer with the detailed placer, which
 # stopped on a floating-point exception (in pointOffMacro) while no
@@ -177,11 +194,14 @@ detailed_placement
 eco_unlock
 eco_buffer_macro_outputs 0.5
 
+repair_clock_slew ""
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 remove_buffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-eco_report repaired
+eco_report predicted
+report_checks -path_delay max -group_path_count 3 -format end -corner slow
+report_checks -path_delay min -group_path_count 3 -format end -corner fast
 
 # only the new and resized cells are legalized
 eco_lock_placed $insts_before
@@ -194,33 +214,42 @@ if {[info procs eco_global_route_ended] ne ""} {
   eco_global_route_ended
 }
 
-# The incremental router takes the wires off every net that the repair
-# changed or whose cells moved. Routing only those nets against the wires
-# that stay stalled on a trial of the routed bank: 83 shorts at SRAM pin
-# edges, where a changed net dropped from Metal5 through Metal4 beside the
-# SRAM's supply pins, stayed for four rounds. The router therefore routes
-# every signal net again, once the incremental router has planned the
-# changed nets, along the global routes that the route stage planned for
-# the unchanged nets and the incremental router for the rest.
+# wires off the nets of every new, resized or moved cell, off every net
+# whose pins changed, such as one that a removed buffer joined, and off
+# nets that the repair left without a wire. Every other wire stays.
 set insts_after [eco_state]
-set moved 0
-dict for {name state} $insts_after {
-  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
-    incr moved
+set nets {}
+dict for {name pins} [eco_connections] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set nets $name [$block findNet $name]
   }
 }
-set unrouted 0
-set rerouted 0
+dict for {name state} $insts_after {
+  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $state} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  } else {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set nets [$net getName] $net
   }
 }
-puts "eco: $moved cells new, resized or moved; $unrouted nets unrouted by the repair, $rerouted more routed again"
+set changed 0
+dict for {name state} $insts_after {
+  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
+    incr changed
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $nets] nets routed again"
 
 set hook $::env(RCI_FLOW)/$::env(DESIGN_NAME)/pre_detail_route.tcl
 if {[file exists $hook]} {

@@ -31,3 +31,60 @@ proc remove_buffer_chains {} {
     remove_buffers {*}$names
   }
 }
+
+# The tree builder and the repairs stop at Liberty's slew limit, which
+# lies far above the SDC's clock-path limit. Each driver of a clock pin
+# over that limit takes the next larger buffer, round by round, until no
+# pin is over or the largest buffer is in. A clock gate stays as it is.
+proc clock_path_limit {} {
+  set file [open $::env(RCI_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path} $text -> limit]} {
+    error "repair: no clock-path slew limit in the SDC"
+  }
+  return $limit
+}
+
+proc repair_clock_slew {estimate} {
+  set limit [clock_path_limit]
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  for {set round 1} {$round <= 4} {incr round} {
+    if {$estimate ne ""} {
+      estimate_parasitics $estimate
+    }
+    set over {}
+    set worst 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set pin [sta::find_pin [$inst getName]/[[$output getMTerm] getName]]
+      if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set slew [get_property [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $limit} {
+          dict set over [$inst getName] $master
+        }
+      }
+    }
+    puts [format "clock slew: round %d, %d drivers over %.3f ns, worst pin %.3f ns" \
+      $round [dict size $over] $limit $worst]
+    set resized 0
+    dict for {name master} $over {
+      set index [lsearch -exact $sizes $master]
+      if {$index < 0 || $index == [llength $sizes] - 1} {
+        puts "clock slew: $name ($master) left as it is"
+        continue
+      }
+      replace_cell [get_cells $name] [lindex $sizes [expr {$index + 1}]]
+      incr resized
+    }
+    if {!$resized} break
+  }
+}

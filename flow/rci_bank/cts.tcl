@@ -74,3 +74,7 @@ remove_buffer_chains
 detailed_placement
 estimate_parasitics -placement
 report_sram_skew
+
+# clock nets to the SDC's clock-path slew limit
+repair_clock_slew -placement
+detailed_placement

@@ -36,6 +36,8 @@ export MAX_ROUTING_LAYER = TopMetal2
 # placement
 export PLACE_DENSITY = 0.70
 export RCI_SCAN_CHAINS = 8
+export RCI_SCAN_REPEATER_CELL = sg13g2_buf_8
+export RCI_SCAN_REPEATER_SPACING = 400
 
 # clock tree
 export PRE_CTS_TCL = $(RCI_FLOW)/rci_top/pre_cts.tcl

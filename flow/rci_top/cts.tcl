@@ -280,3 +280,7 @@ estimate_parasitics -placement
 repair_timing_helper
 remove_buffer_chains
 detailed_placement
+
+# clock nets to the SDC's clock-path slew limit
+repair_clock_slew -placement
+detailed_placement

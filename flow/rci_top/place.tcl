@@ -111,3 +111,59 @@ for {set chain 0} {$chain < 8} {incr chain} {
   puts "scan: chain $chain from $in_port through [llength $segment] top flip-flops and\
     [$bank getName] chain $side to $out_port"
 }
+
+# scan controls
+# scan_en and scan_mode reach each bank through a branch of their own, a
+# chain of repeaters from the port up the south arm and across to the
+# bank's pin. Left to repair, the shared net became one slow tree, 1.4 ns
+# from the port to u_bank2's pin in run signoff-04. The repeaters are kept
+# from repair.
+proc scan_branch {port bank spacing} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(RCI_SCAN_REPEATER_CELL)]
+  set pin [$bank findITerm $port]
+  set net [$pin getNet]
+  $pin disconnect
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [[$block getCoreArea] yMin]
+  lassign [$pin getAvgXY] - x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil(double($length) / [ord::microns_to_dbu $spacing])))}]
+  set repeaters {}
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$length * $index / double($count)}]
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
+      set y $y1
+    }
+    set name "scan_branch_${port}_[$bank getName]_$index"
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block $name]
+    [$inst findITerm X] connect $net
+    lappend repeaters $inst
+  }
+  $pin connect $net
+  puts [format "scan: %s to %s through %d repeaters over %.0f um" $port [$bank getName] $count \
+    [expr {$length / [ord::microns_to_dbu 1.0]}]]
+  return $repeaters
+}
+
+set repeaters {}
+foreach port {scan_en scan_mode} {
+  foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    lappend repeaters {*}[scan_branch $port [$block findInst $bank] $::env(RCI_SCAN_REPEATER_SPACING)]
+  }
+}
+# supplies first, because global_connect passes over a kept cell
+global_connect
+foreach inst $repeaters {
+  $inst setDoNotTouch 1
+}
