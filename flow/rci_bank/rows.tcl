@@ -287,3 +287,133 @@ proc buffer_crossing_nets {} {
   puts "rows: $inserted buffers on $nets nets that cross an SRAM row"
 }
 set ::row_buffers 0
+
+# The scan enable reaches every flip-flop of the bank. Left to repair it
+# became a chain of seven buffers ending on an sg13g2_buf_1 with a 0.39 ns
+# slew (1.88 ns from the pin in run signoff-04). It gets a tree of its own
+# instead, built within each band: the band's enables are split at the
+# median of their longer extent until each group holds at most the fanout
+# limit, each group gets a buffer at its centre, and the buffers are
+# grouped again, level by level. Each band's root sits at the side
+# column's edge, so that no tree net crosses an SRAM row. The leaves are
+# kept from repair, which bounds the slew at the flip-flops, and repair
+# buffers and sizes the levels above them as timing needs.
+proc fanout_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+  }
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [fanout_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [fanout_groups [lrange $sorted $half end] $size]]
+}
+
+proc tree_buffer {name master x y loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  [$inst findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {$master eq "sg13g2_buf_4"} {
+    lappend ::tree_leaves $inst
+  }
+  return [$inst findITerm A]
+}
+
+proc build_enable_tree {port pin} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set source [[$block findBTerm $port] getNet]
+  foreach iterm [$source getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+      set source [[$inst findITerm X] getNet]
+      break
+    }
+  }
+
+  # the enables, and the buffers that timing-driven placement put on them
+  set bands {}
+  set old {}
+  set nets [list $source]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq $pin} {
+        dict lappend bands [pin_band $iterm] $iterm
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend old $inst
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+
+  set ::tree_leaves {}
+  set count 0
+  dict for {band sinks} $bands {
+    set level 0
+    while {[llength $sinks] > 8} {
+      incr level
+      set master [expr {$level == 1 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+      set inputs {}
+      foreach group [fanout_groups $sinks 8] {
+        set sx 0
+        set sy 0
+        foreach iterm $group {
+          lassign [$iterm getAvgXY] - x y
+          incr sx $x
+          incr sy $y
+        }
+        set n [llength $group]
+        lappend inputs [tree_buffer "${port}_tree_$band\_${level}_[incr count]" $master \
+          [expr {$sx / $n}] [expr {$sy / $n}] $group]
+      }
+      set sinks $inputs
+    }
+    if {$band ne "side"} {
+      set sinks [list [tree_buffer "${port}_tree_$band\_root" sg13g2_buf_16 \
+        [expr {$::side_west + 2 * $row_height}] [expr {[band_middle $band] - $row_height / 2}] $sinks]]
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $source
+    }
+    puts "scan: $port tree in band $band, $level levels"
+  }
+
+  # the placement's buffers are left without loads
+  foreach inst $old {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  global_connect
+  foreach inst $::tree_leaves {
+    $inst setDoNotTouch 1
+  }
+  puts "scan: $port reaches [dict size $bands] bands through $count buffers,\
+    [llength $::tree_leaves] of them leaves, [llength $old] buffers of placement removed"
+}
