@@ -155,10 +155,12 @@ proc derated_group {group name} {
       } else {
         error "abstract: $name has a constraint of type $type"
       }
-      if {![dict exists $checks $name $edge]} {
-        error "abstract: no $type check timed from $name on its $edge"
+      if {[dict exists $checks $name $edge]} {
+        set line "${indent}values(\"[dict get $checks $name $edge]\");"
+      } else {
+        puts "abstract: $name keeps the model's $type arc on its $edge, since no timing check\
+          starts there"
       }
-      set line "${indent}values(\"[dict get $checks $name $edge]\");"
       set edge ""
     }
     lappend lines $line
