@@ -46,6 +46,38 @@ proc clock_path_limit {} {
   return $limit
 }
 
+# The largest buffer still over the limit keeps its nearer loads, and a
+# new one halfway to the centre of the farther half drives the rest.
+proc split_clock_loads {name round} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x0 y0
+  set keyed {}
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [$load getAvgXY] - x y
+    lappend keyed [list [expr {abs($x - $x0) + abs($y - $y0)}] $load $x $y]
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $keyed] 0 [expr {([llength $keyed] - 1) / 2}]]
+  set pins {}
+  set sx 0
+  set sy 0
+  foreach item $far {
+    lassign $item - load x y
+    lappend pins [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+    incr sx $x
+    incr sy $y
+  }
+  set made [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 -buffer_name ${name}_split_$round \
+    -location [list [expr {($x0 + $sx / [llength $far]) / 2.0 / $dbu}] \
+      [expr {($y0 + $sy / [llength $far]) / 2.0 / $dbu}]]]
+  set buffer [get_full_name $made]
+  [[[$block findInst $buffer] findITerm X] getNet] setSigType CLOCK
+  puts "clock slew: $buffer takes [llength $far] of the [llength $keyed] loads of $name"
+  return 1
+}
+
 proc repair_clock_slew {estimate} {
   set limit [clock_path_limit]
   set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -78,12 +110,14 @@ proc repair_clock_slew {estimate} {
     set resized 0
     dict for {name master} $over {
       set index [lsearch -exact $sizes $master]
-      if {$index < 0 || $index == [llength $sizes] - 1} {
+      if {$index == [llength $sizes] - 1} {
+        incr resized [split_clock_loads $name $round]
+      } elseif {$index < 0} {
         puts "clock slew: $name ($master) left as it is"
-        continue
+      } else {
+        replace_cell [get_cells $name] [lindex $sizes [expr {$index + 1}]]
+        incr resized
       }
-      replace_cell [get_cells $name] [lindex $sizes [expr {$index + 1}]]
-      incr resized
     }
     if {!$resized} break
   }
