@@ -159,9 +159,10 @@ endef
 help:
 	@echo "bank-synth bank-floorplan bank-place bank-check bank-cts bank-route bank-final bank-views bank-placed-views bank-sram-lead"
 	@echo "top-synth top-floorplan top-place top-check top-cts top-route top-final top-views"
-	@echo "views: hand-off views of both levels in build/handoff"
+	@echo "handoff: hand-off views and files of both levels in build/handoff, LEF and Liberty in views/"
 	@echo "signoff check-faults check-flat-timing check-four-state check-scan-shift check-tm2"
-	@echo "check-clock-slew check-ir check-floorplan-targets check-latency"
+	@echo "check-clock-slew check-ir check-floorplan-targets check-latency check-budgets"
+	@echo "check-antenna-strict clock-report"
 	@echo "ci-flow ci model images"
 
 # rci_bank
@@ -227,18 +228,6 @@ top-route: build/rci_top/route.done
 top-final: build/rci_top/final.done
 top-views: build/rci_top/views.done
 
-# hand-off views of both levels
-.PHONY: views
-views: build/rci_bank/views.done build/rci_top/views.done
-	mkdir -p build/handoff
-	for level in rci_bank rci_top; do \
-		cp build/$$level/6_final.gds build/handoff/$$level.gds; \
-		cp build/$$level/6_final.v build/handoff/$$level.v; \
-		cp build/$$level/6_final.spef build/handoff/$$level.spef; \
-		cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib build/handoff/; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/handoff/; \
-	done
-
 # pictures of the routed levels, and of the placed ones
 .PHONY: images placed-images
 images: build/rci_bank/final.done build/rci_top/final.done
@@ -255,8 +244,9 @@ placed-images: build/rci_bank/place.done build/rci_top/place.done
 			RCI_IMAGE=$(RCI_ROOT)/runs/$$level.placed.png; \
 	done
 
-# sign-off of both levels and the project's own checks
+# sign-off of both levels and the project's own checks, reports and hand-off
 include scripts/signoff.mk
+include scripts/handoff.mk
 
 # continuous integration
 .PHONY: ci-flow ci model

@@ -2,9 +2,8 @@ include = "signoff/rci_bank.limits.toml"
 design = "designs/rci_bank.json"
 patience = 2
 
-# the level as the touch-up leaves it. The final stage's ECO step reads
-# sign-off's extraction of the routed level (-D final=6_routed), and the
-# touch-up that of the level after the ECO (-D final=6_eco).
+# the level as the ECO step leaves it. The ECO step reads sign-off's
+# extraction of the routed level (-D final=6_routed).
 [vars]
 final = "6_final"
 
@@ -101,3 +100,14 @@ reason = "scan chains are stitched in the layout"
 what = "constant_output"
 names = ["rsp_status[3]"]
 reason = "ERROR (code 8) answers a reserved opcode, which the top returns without a bank, so a bank's status never sets bit 3"
+
+# committed hand-off views. The LEF begins with a comment line, so it is
+# held to the copy with that line that make handoff writes. Liberty is
+# compared by its figures, against the level's own views.
+[[rebuilt]]
+committed = "views/rci_bank.lef"
+built = "build/handoff/rci_bank.lef"
+
+[[rebuilt]]
+committed = "views/rci_bank_*.lib"
+built = "build/rci_bank/abstract/rci_bank_*.lib"

@@ -2,9 +2,8 @@ include = "signoff/rci_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# the level as the touch-up leaves it. The final stage's ECO step reads
-# sign-off's extraction of the routed level (-D final=6_routed), and the
-# touch-up that of the level after the ECO (-D final=6_eco).
+# the level as the ECO step leaves it. The ECO step reads sign-off's
+# extraction of the routed level (-D final=6_routed).
 [vars]
 final = "6_final"
 
@@ -72,3 +71,14 @@ scheme = "static"
 from = ["u_bank*.rsp_status[3]"]
 to = ["u_crossbar.g_bank[*].u_port.ret_status[3]"]
 reason = "each bank ties rsp_status[3] low, and its timing view gives the pin as the constant 0"
+
+# committed hand-off views. The LEF begins with a comment line, so it is
+# held to the copy with that line that make handoff writes. Liberty is
+# compared by its figures, against the level's own views.
+[[rebuilt]]
+committed = "views/rci_top.lef"
+built = "build/handoff/rci_top.lef"
+
+[[rebuilt]]
+committed = "views/rci_top_*.lib"
+built = "build/rci_top/abstract/rci_top_*.lib"
