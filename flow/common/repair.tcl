@@ -46,79 +46,158 @@ proc clock_path_limit {} {
   return $limit
 }
 
-# The largest buffer still over the limit keeps its nearer loads, and a
-# new one halfway to the centre of the farther half drives the rest.
-proc split_clock_loads {name round} {
+# A new clock buffer at x, y (microns) that takes the loads given. With the
+# placement's estimates the database is edited directly, because
+# insert_buffer then stops with EST-0104. Under the incremental global
+# router it is the other way round, so there insert_buffer serves.
+proc clock_insert {name master x y loads} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] x0 y0
+  set name [regsub -all {[^A-Za-z0-9_]+} $name _]
+  if {$::clock_estimate ne ""} {
+    while {[$block findInst $name] ne "NULL"} {
+      append name _
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [[lindex $loads 0] getNet]
+    set net [odb::dbNet_create $block $name]
+    [$inst findITerm X] connect $net
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+  } else {
+    set pins [lmap load $loads {sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]}]
+    set inst [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell $master \
+      -buffer_name $name -location [list $x $y]]]
+    set net [[$inst findITerm X] getNet]
+  }
+  $net setSigType CLOCK
+  return [$inst getName]
+}
+
+# The largest buffer still over the limit keeps its nearer loads, and a
+# new one halfway to the centre of the farther half drives the rest.
+proc split_clock_loads {name output round} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [[[ord::get_db_block] findInst $name] getLocation] x0 y0
   set keyed {}
-  foreach load [[[$inst findITerm X] getNet] getITerms] {
+  foreach load [[$output getNet] getITerms] {
     if {![$load isInputSignal]} continue
     lassign [$load getAvgXY] - x y
     lappend keyed [list [expr {abs($x - $x0) + abs($y - $y0)}] $load $x $y]
   }
   set far [lrange [lsort -integer -decreasing -index 0 $keyed] 0 [expr {([llength $keyed] - 1) / 2}]]
-  set pins {}
+  set loads {}
   set sx 0
   set sy 0
   foreach item $far {
     lassign $item - load x y
-    lappend pins [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+    lappend loads $load
     incr sx $x
     incr sy $y
   }
-  set made [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 -buffer_name ${name}_split_$round \
-    -location [list [expr {($x0 + $sx / [llength $far]) / 2.0 / $dbu}] \
-      [expr {($y0 + $sy / [llength $far]) / 2.0 / $dbu}]]]
-  set buffer [get_full_name $made]
-  [[[$block findInst $buffer] findITerm X] getNet] setSigType CLOCK
+  set buffer [clock_insert ${name}_split_$round sg13g2_buf_16 \
+    [expr {($x0 + $sx / [llength $far]) / 2.0 / $dbu}] [expr {($y0 + $sy / [llength $far]) / 2.0 / $dbu}] $loads]
   puts "clock slew: $buffer takes [llength $far] of the [llength $keyed] loads of $name"
-  return 1
+}
+
+# A clock gate, which comes in one size, or the clock port gets a buffer
+# beside it that takes all of its loads.
+proc buffer_clock_driver {name net x y master} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  set buffer [clock_insert ${name}_clock_buffer $master [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}] $loads]
+  puts "clock slew: $buffer drives the loads of $name"
 }
 
 proc repair_clock_slew {estimate} {
+  set ::clock_estimate $estimate
+  set block [ord::get_db_block]
   set limit [clock_path_limit]
-  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  for {set round 1} {$round <= 4} {incr round} {
+  set families {
+    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+  }
+  # A driver gets one new buffer in a call at most: without an estimator
+  # the old net keeps the extraction's wire until it is routed again.
+  set buffered {}
+  for {set round 1} {$round <= 6} {incr round} {
     if {$estimate ne ""} {
       estimate_parasitics $estimate
     }
+
+    # drivers of clock pins over the limit, the clock ports among them
+    set drivers {}
+    foreach inst [$block getInsts] {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set pin [sta::find_pin [$inst getName]/[[$output getMTerm] getName]]
+        if {$pin ne "NULL" && [sta::is_clock $pin]} {
+          lappend drivers [list [$inst getName] $output]
+        }
+      }
+    }
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend drivers [list [get_full_name $source] port]
+      }
+    }
     set over {}
     set worst 0.0
-    foreach inst [[ord::get_db_block] getInsts] {
-      set master [[$inst getMaster] getName]
-      set output [$inst findITerm X]
-      if {$output eq "NULL"} {
-        set output [$inst findITerm GCLK]
-      }
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-      set pin [sta::find_pin [$inst getName]/[[$output getMTerm] getName]]
-      if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
-      foreach load [[$output getNet] getITerms] {
+    foreach driver $drivers {
+      lassign $driver name output
+      set net [expr {$output eq "port" ? [[$block findBTerm $name] getNet] : [$output getNet]}]
+      foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         set slew [get_property [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
         set worst [expr {max($worst, $slew)}]
         if {$slew > $limit} {
-          dict set over [$inst getName] $master
+          dict set over $name $output
         }
       }
     }
     puts [format "clock slew: round %d, %d drivers over %.3f ns, worst pin %.3f ns" \
       $round [dict size $over] $limit $worst]
+
     set resized 0
-    dict for {name master} $over {
-      set index [lsearch -exact $sizes $master]
-      if {$index == [llength $sizes] - 1} {
-        incr resized [split_clock_loads $name $round]
-      } elseif {$index < 0} {
-        puts "clock slew: $name ($master) left as it is"
-      } else {
-        replace_cell [get_cells $name] [lindex $sizes [expr {$index + 1}]]
+    dict for {name output} $over {
+      if {[dict exists $buffered $name]} continue
+      if {$output eq "port"} {
+        dict set buffered $name 1
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        buffer_clock_driver $name [[$block findBTerm $name] getNet] [$box xMin] [$box yMin] sg13g2_buf_16
         incr resized
+        continue
       }
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set index -1
+      foreach family $families {
+        set index [lsearch -exact $family $master]
+        if {$index >= 0} break
+      }
+      if {$index < 0} {
+        lassign [$inst getLocation] x y
+        buffer_clock_driver $name [$output getNet] $x $y sg13g2_buf_4
+        dict set buffered $name 1
+      } elseif {$index == [llength $family] - 1} {
+        split_clock_loads $name $output $round
+        dict set buffered $name 1
+      } else {
+        replace_cell [get_cells $name] [lindex $family [expr {$index + 1}]]
+      }
+      incr resized
     }
     if {!$resized} break
   }
+  global_connect
 }
