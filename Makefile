@@ -247,6 +247,7 @@ placed-images: build/rci_bank/place.done build/rci_top/place.done
 # sign-off of both levels and the project's own checks, reports and hand-off
 include scripts/signoff.mk
 include scripts/handoff.mk
+include scripts/reports.mk
 
 # continuous integration
 .PHONY: ci-flow ci model

@@ -1,0 +1,8 @@
+REPORT_THREADS ?= 4
+
+# clock tree figures of both levels and of the flat design, from the
+# sign-off layouts and extraction
+.PHONY: clock-report
+clock-report:
+	@mkdir -p build/signoff/own
+	RCI_THREADS=$(REPORT_THREADS) bash scripts/clock_report.sh 2>&1 | tee build/signoff/own/clock_report.log
