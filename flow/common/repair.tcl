@@ -153,24 +153,28 @@ proc repair_clock_slew {estimate} {
     }
     set over {}
     set worst 0.0
+    set worst_pin ""
     foreach driver $drivers {
       lassign $driver name output
       set net [expr {$output eq "port" ? [[$block findBTerm $name] getNet] : [$output getNet]}]
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         set slew [get_property [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
-        set worst [expr {max($worst, $slew)}]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [[$load getInst] getName]/[[$load getMTerm] getName]
+        }
         if {$slew > $limit} {
           dict set over $name $output
         }
       }
     }
-    puts [format "clock slew: round %d, %d drivers over %.3f ns, worst pin %.3f ns" \
-      $round [dict size $over] $limit $worst]
+    puts [format "clock slew: round %d, %d drivers over %.3f ns, worst pin %.3f ns (%s)" \
+      $round [dict size $over] $limit $worst $worst_pin]
 
     set resized 0
     dict for {name output} $over {
-      if {[dict exists $buffered $name]} continue
+      if {$estimate eq "" && [dict exists $buffered $name]} continue
       if {$output eq "port"} {
         dict set buffered $name 1
         set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
