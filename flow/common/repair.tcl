@@ -194,6 +194,10 @@ proc repair_clock_slew {estimate} {
         buffer_clock_driver $name [$output getNet] $x $y sg13g2_buf_4
         dict set buffered $name 1
       } elseif {$index == [llength $family] - 1} {
+        if {[llength [[$output getNet] getITerms]] < 3} {
+          puts "clock slew: $name ($master) has one load and is left as it is"
+          continue
+        }
         split_clock_loads $name $output $round
         dict set buffered $name 1
       } else {

@@ -66,6 +66,9 @@ puts [format "sram clock: tap on %s, %.3f ns early" [$best_tap getName] $best_ex
 # built, before timing repair.
 read_sdc $::env(RCI_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
 buffer_crossing_nets
+
+# clock nets to the SDC's clock-path slew limit, ahead of timing repair
+repair_clock_slew -placement
 estimate_parasitics -placement
 report_sram_skew
 
@@ -74,7 +77,3 @@ remove_buffer_chains
 detailed_placement
 estimate_parasitics -placement
 report_sram_skew
-
-# clock nets to the SDC's clock-path slew limit
-repair_clock_slew -placement
-detailed_placement

@@ -276,11 +276,10 @@ detailed_placement
 # port budgets follow the tree, so the SDC is read again once the tree is
 # built, before timing repair.
 read_sdc $::env(RCI_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
+
+# clock nets to the SDC's clock-path slew limit, ahead of timing repair
+repair_clock_slew -placement
 estimate_parasitics -placement
 repair_timing_helper
 remove_buffer_chains
-detailed_placement
-
-# clock nets to the SDC's clock-path slew limit
-repair_clock_slew -placement
 detailed_placement
