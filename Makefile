@@ -134,14 +134,18 @@ build/$(1)/final.done: build/$(1)/final.sum
 	$(call WRITE_FINAL,$(1))
 	touch $$@
 
-# abstract and timing views of the routed level, one corner a session
+# abstract and timing views of the routed level, one corner a session,
+# each timed with sign-off's extraction at its corner
 build/$(1)/views.sum: build/$(1)/final.done FORCE
 	$$(call digest,build/$(1)/final.sum flow/common/abstract.tcl)
 
 build/$(1)/views.done: build/$(1)/views.sum
-	for corner in slow typ fast; do \
-		$(call RUN,$(1),flow/common/abstract.tcl,abstract_$$$$corner) CORNERS=$$$$corner \
-			RCI_ODB=$(RCI_ROOT)/build/$(1)/6_final.odb RCI_SPEF=$(RCI_ROOT)/build/$(1)/6_final.spef \
+	signoff run signoff/$(1).toml --only parasitics -D final=6_final \
+		--out build/$(1)/views_extraction -j $(THREADS_$(1)) > build/$(1)/views_extraction.log
+	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+		$(call RUN,$(1),flow/common/abstract.tcl,abstract_$$$${corner%%:*}) CORNERS=$$$${corner%%:*} \
+			RCI_ODB=$(RCI_ROOT)/build/$(1)/6_final.odb \
+			RCI_SPEF=$(RCI_ROOT)/build/$(1)/views_extraction/parasitics/$$$${corner#*:}.spef \
 			RCI_VIEWS=$(RCI_ROOT)/build/$(1)/abstract; \
 	done
 	touch $$@

@@ -36,11 +36,14 @@ set_load 0.010 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # crossbar hop, from the crossbar output register at the hub to the request
-# register at the bank pins, and from the response registers back
+# register at the bank pins, and from the response registers back. The
+# bank's registers are clocked after the hub's, so a request can arrive
+# before the bank's mean clock: 0.025 ns before it at the fast corner on
+# the top of signoff-04.
 set requests [get_ports {req_valid req_op* req_admit req_refuse req_bucket* req_tag* req_mask*
   req_id* req_entry* req_gen* req_error}]
 set_input_delay {*}$outside -max 2.0 $requests
-set_input_delay {*}$outside -min 0.1 $requests
+set_input_delay {*}$outside -min -0.2 $requests
 set_output_delay {*}$outside -max 3.0 [get_ports rsp_*]
 set_output_delay {*}$outside -min 0.0 [get_ports rsp_*]
 

@@ -25,10 +25,11 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# tester timing on every port
+# the top's 16 ns of tester timing and its wiring on every port, and
+# scan_in from the lockup latch that opens half a period after the edge
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 16.0 $inputs
-set_input_delay {*}$outside -min 0.1 $inputs
-set_output_delay {*}$outside -max 16.0 [all_outputs]
+set_input_delay {*}$outside -max 22.0 $inputs
+set_input_delay {*}$outside -min -0.2 $inputs
+set_output_delay {*}$outside -max 18.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

@@ -53,11 +53,23 @@ ${PYTHON_EXE:-python3} tests/faults/tm2_spacing_gds.py "$out/tm2_cases.gds"
 expect tm2_spacing tm2_spacing "FAIL 1 violations" \
   ${PYTHON_EXE:-python3} scripts/tm2_spacing.py "$out/tm2_cases.gds"
 
+# stricter antenna deck: a long Metal1 wire on a small gate, beside a net at 208 that may stand
+${PYTHON_EXE:-python3} tests/faults/antenna_strict/antenna_gds.py "$out/antenna_cases.gds"
+expect antenna_strict antenna_strict "1 nets over a cumulative ratio of 220" \
+  env RCI_THREADS=2 bash scripts/antenna_strict.sh "$out/antenna_cases.gds" antenna_cases "$out/antenna_strict"
+
 # clock slew: a 20 ps clock-path limit on an unbuffered leaf net
 expect clock_slew clock_slew "over the limit" \
   env RCI_CONSTRAINTS=tests/faults/clock_slew RCI_LEVELS=clock_slew_case \
   RCI_NETLIST=tests/faults/clock_slew/clock_slew_case.v RCI_SPEF= \
   sta -no_init -exit scripts/clock_slew.tcl
+
+# clock report: a bank placement whose clock pin is tied low
+expect clock_report clock_report "no clock reaches 7 register clock pins in u_bank3" \
+  env RCI_CLOCK_OUT="$out/clock_report" RCI_CONSTRAINTS=tests/faults/clock_report \
+  RCI_BANK_NETLIST=tests/faults/clock_report/bank.v RCI_TOP_NETLIST=tests/faults/clock_report/top.v \
+  RCI_BANK_LIB=tests/faults/clock_report/bank.lib RCI_BANK_SPEF= RCI_TOP_SPEF= \
+  bash scripts/clock_report.sh
 
 # static IR drop: the bank over its share, and the sum over 3% on VDD
 expect ir_total ir_total "VDD bank 1.620% + top 1.450% = 3.070%, limit 3.0%, over" \
@@ -76,6 +88,18 @@ expect floorplan_targets_bank floorplan_targets "utilization 0.0%" \
 # latency: bank 2 over 10 cycles, bank 3 missing and a line that does not parse
 expect latency latency "bank2=11 bank3=missing" \
   bash scripts/latency.sh tests/faults/latency.log
+
+# budgets: scan_en late at one of four small banks, against a tightened copy of the bank budgets
+for corner in slow fast; do
+  RCI_CORNER=$corner RCI_VIEWS="$out/budgets_views" sta -no_init -exit tests/faults/budgets/views.tcl \
+    > "$out/budgets_views_$corner.log" 2>&1
+done
+expect budgets budgets "slow func u_bank2 scan_en: latest arrival 5.033 ns at scan_en against the budget of 4.600 ns" \
+  env RCI_BUDGET_OUT="$out/budgets" RCI_BUDGET_TOML=tests/faults/budgets/budgets_bank.toml \
+  RCI_CONSTRAINTS=tests/faults/budgets RCI_TOP_LEVEL=budgets_top RCI_BANK_LEVEL=budgets_bank \
+  RCI_TOP_NETLIST=tests/faults/budgets/budgets_top.v RCI_BANK_NETLIST=tests/faults/budgets/budgets_bank.v \
+  RCI_BANK_VIEWS="$out/budgets_views/budgets_bank_CORNER.lib" RCI_TOP_SPEF= RCI_BANK_SPEF= RCI_MODES=func \
+  bash scripts/check_budgets.sh
 
 if [ $missed -ne 0 ]; then
   echo "check_faults: FAIL $missed of $faults bad inputs not caught, logs in $out"

@@ -12,12 +12,12 @@ PYTHON_EXE ?= python3
 # signoff/pending.
 OWN_CHECKS := flat_timing:flat-timing four_state:four-state scan_shift:scan-shift \
 	tm2_spacing:tm2 clock_slew:clock-slew ir_total:ir \
-	floorplan_targets:floorplan-targets latency:latency
+	floorplan_targets:floorplan-targets latency:latency budgets:budgets
 
 # Every step runs even after a failure, and the summary decides. The own
 # checks read the sign-off reports, so they come after both runs.
 .PHONY: signoff
-signoff: build/rci_bank/views.done build/rci_top/touchup.done
+signoff: build/rci_bank/views.done build/rci_top/final.done handoff-views
 	mkdir -p $(OWN)
 	rm -f $(OWN)/*.log $(OWN)/*.status
 	for level in rci_bank rci_top; do \
@@ -32,7 +32,7 @@ signoff: build/rci_bank/views.done build/rci_top/touchup.done
 	$(PYTHON_EXE) scripts/signoff_summary.py $(OWN) $(OWN_CHECKS)
 
 .PHONY: check-flat-timing check-four-state check-scan-shift check-tm2 check-clock-slew \
-	check-ir check-floorplan-targets check-latency check-faults
+	check-ir check-floorplan-targets check-latency check-budgets check-faults
 
 check-flat-timing:
 	@mkdir -p $(OWN)
@@ -68,6 +68,10 @@ check-floorplan-targets:
 check-latency:
 	@mkdir -p $(OWN)
 	bash scripts/latency.sh build/signoff/rci_top 2>&1 | tee $(OWN)/latency.log
+
+check-budgets:
+	@mkdir -p $(OWN)
+	RCI_THREADS=$(CHECK_THREADS) bash scripts/check_budgets.sh 2>&1 | tee $(OWN)/budgets.log
 
 # each own check on its bad input in tests/faults, quick enough for CI
 check-faults:

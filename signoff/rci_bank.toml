@@ -20,7 +20,7 @@ sdc = ["constraints/rci_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/rci_bank.shift.sdc"]
 
-# partition port budgets, measured on the placed top (doc/floorplan.rst)
+# partition port budgets (doc/budgets.rst)
 [[timing.port]]
 name = ["req_init_heat*"]
 modes = ["func"]
@@ -31,7 +31,7 @@ load_ff = 10
 [[timing.port]]
 name = ["req_*"]
 modes = ["func"]
-input_ns = [0.1, 2.0]
+input_ns = [-0.2, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -79,8 +79,8 @@ load_ff = 10
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.1, 16.0]
-output_ns = [0.0, 16.0]
+input_ns = [-0.2, 22.0]
+output_ns = [0.0, 18.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
