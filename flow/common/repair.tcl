@@ -194,12 +194,15 @@ proc repair_clock_slew {estimate} {
         buffer_clock_driver $name [$output getNet] $x $y sg13g2_buf_4
         dict set buffered $name 1
       } elseif {$index == [llength $family] - 1} {
+        # a single load gets one repeater halfway at most
         if {[llength [[$output getNet] getITerms]] < 3} {
-          puts "clock slew: $name ($master) has one load and is left as it is"
-          continue
+          if {[dict exists $buffered $name]} continue
+          dict set buffered $name 1
         }
         split_clock_loads $name $output $round
-        dict set buffered $name 1
+        if {$estimate eq ""} {
+          dict set buffered $name 1
+        }
       } else {
         replace_cell [get_cells $name] [lindex $family [expr {$index + 1}]]
       }
