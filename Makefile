@@ -166,7 +166,7 @@ help:
 	@echo "handoff: hand-off views and files of both levels in build/handoff, LEF and Liberty in views/"
 	@echo "signoff check-faults check-flat-timing check-four-state check-scan-shift check-tm2"
 	@echo "check-clock-slew check-ir check-floorplan-targets check-latency check-budgets"
-	@echo "check-antenna-strict clock-report"
+	@echo "check-antenna-strict clock-report port-slack"
 	@echo "ci-flow ci model images"
 
 # rci_bank

@@ -71,6 +71,10 @@ expect clock_report clock_report "no clock reaches 7 register clock pins in u_ba
   RCI_BANK_LIB=tests/faults/clock_report/bank.lib RCI_BANK_SPEF= RCI_TOP_SPEF= \
   bash scripts/clock_report.sh
 
+# port slack: an extraction that is not there
+expect port_slack port_slack "cannot read tests/faults/port_slack/slow_1p08V_125C.spef" \
+  env RCI_SPEF=tests/faults/port_slack/CORNER.spef sta -no_init -exit scripts/port_slack.tcl
+
 # static IR drop: the bank over its share, and the sum over 3% on VDD
 expect ir_total ir_total "VDD bank 1.620% + top 1.450% = 3.070%, limit 3.0%, over" \
   python3 scripts/ir_total.py tests/faults/ir_total/rci_bank.report.json tests/faults/ir_total/rci_top.report.json
