@@ -102,6 +102,7 @@ proc split_clock_loads {name output round} {
   set buffer [clock_insert ${name}_split_$round sg13g2_buf_16 \
     [expr {($x0 + $sx / [llength $far]) / 2.0 / $dbu}] [expr {($y0 + $sy / [llength $far]) / 2.0 / $dbu}] $loads]
   puts "clock slew: $buffer takes [llength $far] of the [llength $keyed] loads of $name"
+  return $buffer
 }
 
 # A clock gate, which comes in one size, or the clock port gets a buffer
@@ -194,14 +195,15 @@ proc repair_clock_slew {estimate} {
         buffer_clock_driver $name [$output getNet] $x $y sg13g2_buf_4
         dict set buffered $name 1
       } elseif {$index == [llength $family] - 1} {
-        # a single load gets one repeater halfway at most
-        if {[llength [[$output getNet] getITerms]] < 3} {
-          if {[dict exists $buffered $name]} continue
+        # A single load gets one repeater halfway, and the repeater none:
+        # the placement's estimates of an edited net were seen to stay as
+        # they were, and a chain of five repeaters grew to one flip-flop.
+        set single [expr {[llength [[$output getNet] getITerms]] < 3}]
+        if {$single && [dict exists $buffered $name]} continue
+        set buffer [split_clock_loads $name $output $round]
+        if {$single || $estimate eq ""} {
           dict set buffered $name 1
-        }
-        split_clock_loads $name $output $round
-        if {$estimate eq ""} {
-          dict set buffered $name 1
+          dict set buffered $buffer 1
         }
       } else {
         replace_cell [get_cells $name] [lindex $family [expr {$index + 1}]]
