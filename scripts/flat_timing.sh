@@ -82,14 +82,15 @@ done
 # worst figures over every session
 summary=$(cat "$out"/{slow,fast}.{func,shift}.log 2>/dev/null | awk '
   / all setup WNS / {
-    setup = $7 + 0; tns = $10 + 0; hold = $14 + 0
+    setup = $7 + 0; tns = $10 + 0; hold = $14 + 0; ths = $17 + 0
     if (!seen || setup < worst_setup) { worst_setup = setup; setup_at = $2 " " $3 }
     if (!seen || hold < worst_hold) { worst_hold = hold; hold_at = $2 " " $3 }
     if (tns < worst_tns) worst_tns = tns
+    if (ths < worst_ths) worst_ths = ths
     seen = 1
   }
   END {
-    if (seen) printf "setup WNS %+.3f ns (%s), TNS %.3f ns, hold WNS %+.3f ns (%s)", worst_setup, setup_at, worst_tns, worst_hold, hold_at
+    if (seen) printf "setup WNS %+.3f ns (%s), TNS %.3f ns, hold WNS %+.3f ns (%s), THS %.3f ns", worst_setup, setup_at, worst_tns, worst_hold, hold_at, worst_ths
   }')
 if [ $failed -ne 0 ]; then
   echo "flat_timing: FAIL in $failed of $sessions corner and mode sessions, ${summary:-no figures}, parasitics $parasitics, logs in $out"

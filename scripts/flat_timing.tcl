@@ -184,8 +184,9 @@ foreach bank $banks {
     report_checks -through [get_pins $bank/*] -path_delay $delay -digits 3 -fields {cap slew fanout} >> $report
   }
   if {[llength $figures] == 8} {
-    lassign $figures - setup tns endpoints - hold
-    puts "flat_timing: $label $bank setup WNS [ns $setup] ns TNS [total $tns] ns, hold WNS [ns $hold] ns, $endpoints endpoints"
+    lassign $figures - setup tns endpoints - hold ths
+    puts "flat_timing: $label $bank setup WNS [ns $setup] ns TNS [total $tns] ns, hold WNS [ns $hold] ns\
+      THS [total $ths] ns, $endpoints endpoints"
   }
 }
 
@@ -193,7 +194,8 @@ foreach bank $banks {
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set tns [sta::total_negative_slack_cmd max]
-puts "flat_timing: $label all setup WNS [ns $setup] ns TNS [total $tns] ns, hold WNS [ns $hold] ns"
+set ths [sta::total_negative_slack_cmd min]
+puts "flat_timing: $label all setup WNS [ns $setup] ns TNS [total $tns] ns, hold WNS [ns $hold] ns THS [total $ths] ns"
 if {$setup < 0 || $hold < 0} {
   incr failed
 }
