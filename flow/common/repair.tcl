@@ -131,7 +131,8 @@ proc repair_clock_slew {estimate} {
   # A driver gets one new buffer in a call at most: without an estimator
   # the old net keeps the extraction's wire until it is routed again.
   set buffered {}
-  for {set round 1} {$round <= 6} {incr round} {
+  set rounds [expr {$estimate eq "" ? 6 : 3}]
+  for {set round 1} {$round <= $rounds} {incr round} {
     if {$estimate ne ""} {
       estimate_parasitics $estimate
     }

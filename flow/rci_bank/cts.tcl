@@ -28,6 +28,11 @@ foreach name $::env(RCI_ROWS) {
 }
 detailed_placement
 
+# clock nets to the SDC's clock-path slew limit, before the tap is chosen,
+# because the repair's buffers move the SRAM pins' lead
+repair_clock_slew -placement
+detailed_placement
+
 # tap
 # From the root the SRAM pins run further ahead than the plan's lead at the
 # slow corner. The trunk buffer takes its input from the net of the tree
@@ -67,8 +72,6 @@ puts [format "sram clock: tap on %s, %.3f ns early" [$best_tap getName] $best_ex
 read_sdc $::env(RCI_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
 buffer_crossing_nets
 
-# clock nets to the SDC's clock-path slew limit, ahead of timing repair
-repair_clock_slew -placement
 estimate_parasitics -placement
 report_sram_skew
 

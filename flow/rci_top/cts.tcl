@@ -221,6 +221,11 @@ proc build_branch {leaf tap spacing} {
   return $count
 }
 
+# clock nets to the SDC's clock-path slew limit, before the macro branches
+# are timed against the registers
+repair_clock_slew -placement
+detailed_placement
+
 # macro branches
 # Each macro clock pin gets a buffer beside it. Its branch taps the tree
 # where the pin's arrival and the macro's own latency meet the registers'
@@ -277,7 +282,7 @@ detailed_placement
 # built, before timing repair.
 read_sdc $::env(RCI_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
 
-# clock nets to the SDC's clock-path slew limit, ahead of timing repair
+# the branches' own nets to the same limit, ahead of timing repair
 repair_clock_slew -placement
 estimate_parasitics -placement
 repair_timing_helper
