@@ -73,7 +73,8 @@ expect clock_report clock_report "no clock reaches 7 register clock pins in u_ba
 
 # port slack: an extraction that is not there
 expect port_slack port_slack "cannot read tests/faults/port_slack/slow_1p08V_125C.spef" \
-  env RCI_SPEF=tests/faults/port_slack/CORNER.spef sta -no_init -exit scripts/port_slack.tcl
+  env RCI_NETLIST=tests/faults/port_slack/rci_top.v RCI_SPEF=tests/faults/port_slack/CORNER.spef \
+  sta -no_init -exit scripts/port_slack.tcl
 
 # static IR drop: the bank over its share, and the sum over 3% on VDD
 expect ir_total ir_total "VDD bank 1.620% + top 1.450% = 3.070%, limit 3.0%, over" \
