@@ -209,99 +209,13 @@ clocks.
 Port budgets
 ~~~~~~~~~~~~
 
-The budgets count from the mean clock arrival at the bank's registers
-(``at_mean_arrival clk``), and each leaves the bank most of the cycle where
-the bank needs it. Each outside figure was measured on the placed top at the
-slow corner with the derates, as the worst over the four banks, and rounded
-up with room for the tree and the wiring.
-
-.. list-table:: Bank port budgets, mode func
-   :header-rows: 1
-
-   * - ports
-     - outside path
-     - measured (ns)
-     - input or output delay, max / min (ns)
-   * - ``req_*`` but ``req_init_heat``
-     - crossbar output register at the hub, then the wire to the bank corner
-     - 1.07
-     - 2.0 / 0.1
-   * - ``req_init_heat``
-     - ``INIT_HEAT`` in the register slave in the south arm, across half the
-       die
-     - 2.21
-     - 3.5 / 0.1
-   * - ``rsp_*``
-     - wire from the bank corner to the response return register, and its
-       setup
-     - 1.82
-     - 3.0 / 0.0
-   * - ``rst_n``
-     - the synchronizer in the south arm, then the reset net to the corner
-     - 2.02
-     - 3.0 / 0.1
-   * - ``scan_en``, ``scan_mode``
-     - the top's 4.3 ns outside the die, then the wire from the south edge
-     - 5.25
-     - 5.6 / 0.1
-   * - ``scan_in*``
-     - the lockup latch at the corner, which opens half a period (4.255 ns)
-       after the edge
-     - 4.63
-     - 5.0 / 0.1
-   * - ``scan_out*``
-     - the wire to the top's south edge and the top's 4.3 ns outside the die
-     - 5.21
-     - 6.0 / 0.0
-
-Every port has a ``sg13g2_buf_4`` driver and a 10 fF load. In mode shift
-every port has 16.0 / 0.1 ns (inputs) and 16.0 / 0.0 ns (outputs) and a
-20 fF load, as at the top. The scan enable has the least room: 4.3 ns
-outside the die, about 1 ns across the top and 2.5 ns of tree inside the
-bank leave almost no margin at the slow corner. A register stage for
-``scan_en`` in each bank would take it out of the functional cycle.
-
-.. list-table:: Entries for signoff/rci_bank.toml ([[timing.port]])
-   :header-rows: 1
-
-   * - name
-     - modes
-     - input_ns
-     - output_ns
-   * - ``req_valid``, ``req_op*``, ``req_admit``, ``req_refuse``,
-       ``req_bucket*``, ``req_tag*``, ``req_mask*``, ``req_id*``,
-       ``req_entry*``, ``req_gen*``, ``req_error``
-     - func
-     - [0.1, 2.0]
-     -
-   * - ``req_init_heat*``
-     - func
-     - [0.1, 3.5]
-     -
-   * - ``rsp_*``
-     - func
-     -
-     - [0.0, 3.0]
-   * - ``rst_n``
-     - func
-     - [0.1, 3.0]
-     -
-   * - ``scan_en``, ``scan_mode``
-     - func
-     - [0.1, 5.6]
-     -
-   * - ``scan_in*``
-     - func
-     - [0.1, 5.0]
-     -
-   * - ``scan_out*``
-     - func
-     -
-     - [0.0, 6.0]
-   * - ``*``
-     - shift
-     - [0.1, 16.0]
-     - [0.0, 16.0]
+The bank's port budgets count from the mean clock arrival at the bank's
+registers. They were first set from the placed top, each outside figure
+measured at the slow corner as the worst over the four banks and rounded up
+with room for the tree and the wiring, and later revised where the routed top
+did not keep to them. The *Fengcheng-RCI partition budgets* give each budget,
+its derivation and the figures that the routed top reaches in each
+placement.
 
 Top level
 ---------
@@ -589,21 +503,26 @@ extraction of routed levels (``flow/common/parasitics.tcl``, fitted by
 ``scripts/fit_layer_rc.py``; run bank-route-06): the platform's own values
 gave Metal5 less than half of its extracted capacitance, and repairs before
 routing then sized drivers for too little wire. The final stage has sign-off
-extract the routed level, repairs it once more from that extraction and
-routes it again (``flow/common/eco.tcl``). Ahead of that repair, each SRAM
-output whose extracted load at the slow corner reaches half of its Liberty
-limit gets a buffer beside its pin: the resizer judges loads on its
-global-routing estimates, which left one such net 0.84 fF over the limit
-in run bank-route-07, and routing every net again added up to 22.5 fF to
-an SRAM output without a buffer in run bank-route-08. Routing every net
-again also moves slack on long nets (a write path of the bank lost
-0.185 ns in run bank-route-09), so a touch-up stage follows
-(``flow/common/touchup.tcl``): sign-off extracts the level again, setup is
-repaired by sizing cells and hold where it misses, and only the nets of the
-changed cells are routed again. The figures below are the flow's
-own extraction after those steps (runs bank-route-09 and top-final-03);
-sign-off extracts again with max and min RC, and its figures are in the
-README.
+extract the routed level and repairs it once more from that extraction
+(``flow/common/eco.tcl``). Ahead of that repair, each SRAM output whose
+extracted load at the slow corner reaches half of its Liberty limit gets a
+buffer beside its pin, because the resizer judges loads on its
+global-routing estimates, which left one such net 0.84 fF over the limit in
+run bank-route-07. Clock nets over the SDCs' clock-path limit are repaired
+too. The step then routes only the nets that it touched, and its predicted
+slack agrees with sign-off's within about 20 ps (run eco-01).
+
+Clock pins must stay within 150 ps at the typical corner. The flow repairs at
+the slow corner, where the tree buffers' output slew is 1.53 to 1.64 times
+the typical one (sg13g2_buf_4 to sg13g2_buf_16, loads of 0.09 to 1.2 pF), so
+the SDCs set a clock-path limit of 150 ps x 1.53 less 15%, or 0.195 ns. Pins
+whose slew is wire-bound scale by less than 1.53: on the top of signoff-04
+the ratio of the four worst clock pins was 1.42 to 1.74. The tree stage and
+the ECO step upsize every clock driver over the limit, split the loads of an
+sg13g2_buf_16 that is still over it, and buffer a clock gate or the clock
+port that is over it. The figures below are the flow's own extraction after
+those steps; sign-off extracts again with max and min RC, and its figures
+are in the README.
 
 .. list-table:: Routed results
    :header-rows: 1
