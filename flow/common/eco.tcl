@@ -203,6 +203,15 @@ eco_report predicted
 report_checks -path_delay max -group_path_count 3 -format end -corner slow
 report_checks -path_delay min -group_path_count 3 -format end -corner fast
 
+# Hold in mode shift, last. Every repair above sees mode func alone, and
+# in mode shift the scan inputs may arrive 0.2 ns ahead of the bank's
+# clock, which missed hold by 0.173 ns at sign-off on the rebuilt bank.
+# The session ends in mode shift: nothing below times a path.
+read_sdc $::env(RCI_ROOT)/constraints/$::env(DESIGN_NAME).shift.sdc
+eco_report "shift before"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_report "shift repaired"
+
 # only the new and resized cells are legalized
 eco_lock_placed $insts_before
 detailed_placement

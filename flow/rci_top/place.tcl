@@ -116,8 +116,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # scan_en and scan_mode reach each bank through a branch of their own, a
 # chain of repeaters from the port up the south arm and across to the
 # bank's pin. Left to repair, the shared net became one slow tree, 1.4 ns
-# from the port to u_bank2's pin in run signoff-04. The repeaters are kept
-# from repair.
+# from the port to u_bank2's pin in run signoff-04. Repair may still size
+# the repeaters and buffer their nets: kept from it, they stopped
+# repair_design, which could not buffer the port's net ahead of them
+# (RSZ-3006).
 proc scan_branch {port bank spacing} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(RCI_SCAN_REPEATER_CELL)]
@@ -131,7 +133,6 @@ proc scan_branch {port bank spacing} {
   set rise [expr {abs($y1 - $y0)}]
   set length [expr {$rise + abs($x1 - $x0)}]
   set count [expr {max(1, int(ceil(double($length) / [ord::microns_to_dbu $spacing])))}]
-  set repeaters {}
   for {set index 0} {$index < $count} {incr index} {
     set along [expr {$length * $index / double($count)}]
     if {$along <= $rise} {
@@ -148,22 +149,15 @@ proc scan_branch {port bank spacing} {
     [$inst findITerm A] connect $net
     set net [odb::dbNet_create $block $name]
     [$inst findITerm X] connect $net
-    lappend repeaters $inst
   }
   $pin connect $net
   puts [format "scan: %s to %s through %d repeaters over %.0f um" $port [$bank getName] $count \
     [expr {$length / [ord::microns_to_dbu 1.0]}]]
-  return $repeaters
 }
 
-set repeaters {}
 foreach port {scan_en scan_mode} {
   foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
-    lappend repeaters {*}[scan_branch $port [$block findInst $bank] $::env(RCI_SCAN_REPEATER_SPACING)]
+    scan_branch $port [$block findInst $bank] $::env(RCI_SCAN_REPEATER_SPACING)
   }
 }
-# supplies first, because global_connect passes over a kept cell
 global_connect
-foreach inst $repeaters {
-  $inst setDoNotTouch 1
-}
