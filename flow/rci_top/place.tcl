@@ -155,9 +155,42 @@ proc scan_branch {port bank spacing} {
     [expr {$length / [ord::microns_to_dbu 1.0]}]]
 }
 
+# The branches start at the port buffer's output, which would otherwise
+# also carry every scan-enable pin of the top. Those move behind a buffer
+# of their own, so that repair does not bury the branches' roots in their
+# tree: it did, five buffers and 1.3 ns deep, and scan_en missed u_bank0's
+# budget by 0.9 ns at the tree stage.
+proc split_port_loads {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $iterms 0] getInst] findITerm X] getNet]
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match scan_branch_* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RCI_SCAN_REPEATER_CELL)] ${port}_top_loads]
+  $inst setLocation [$box xMin] [[$block getCoreArea] yMin]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${port}_top_loads]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm X] connect $output
+  [$inst findITerm A] connect $net
+  puts "scan: [llength $loads] loads of $port behind ${port}_top_loads"
+}
+
 foreach port {scan_en scan_mode} {
   foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
     scan_branch $port [$block findInst $bank] $::env(RCI_SCAN_REPEATER_SPACING)
   }
+  split_port_loads $port
 }
 global_connect
