@@ -120,12 +120,41 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # the repeaters and buffer their nets: kept from it, they stopped
 # repair_design, which could not buffer the port's net ahead of them
 # (RSZ-3006).
+# the port buffer's output net, or the port's own net without one
+proc port_source {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $iterms 0] getInst] findITerm X] getNet]
+  }
+  return $net
+}
+
+# a buffer left without loads goes, and so does the one ahead of it
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    set driver [$iterm getInst]
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} return
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  remove_unloaded $input
+}
+
+# Timing-driven placement has buffered the port's net already, so a bank
+# pin hangs deep in that tree. Its branch starts at the port buffer.
 proc scan_branch {port bank spacing} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(RCI_SCAN_REPEATER_CELL)]
   set pin [$bank findITerm $port]
-  set net [$pin getNet]
+  set net [port_source $port]
+  set old [$pin getNet]
   $pin disconnect
+  remove_unloaded $old
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
   set y0 [[$block getCoreArea] yMin]
@@ -158,15 +187,10 @@ proc scan_branch {port bank spacing} {
 # The branches start at the port buffer's output, which would otherwise
 # also carry every scan-enable pin of the top. Those move behind a buffer
 # of their own, so that repair does not bury the branches' roots in their
-# tree: it did, five buffers and 1.3 ns deep, and scan_en missed u_bank0's
-# budget by 0.9 ns at the tree stage.
+# tree.
 proc split_port_loads {port} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm $port] getNet]
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex $iterms 0] getInst] findITerm X] getNet]
-  }
+  set net [port_source $port]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![string match scan_branch_* [[$iterm getInst] getName]]} {
