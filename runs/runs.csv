@@ -35,3 +35,7 @@ SRAM outputs buffered at half their limit in the ECO step,bank-route-09,rci_bank
 top on the bank of bank-route-09 with the touch-up,top-final-03,rci_top,floorplan to touch-up,0.186,0.000,0.039,0,0,910983,45039,cdcd65f
 make signoff end to end with the levels one after the other,signoff-04,both,signoff (bank PASS; top FAIL on one clock pin slew 157.55 ps; flat -0.086 ns on scan_en),0.086,0.000,0.013,0,0,,,cdcd65f
 top alone with the clock-slew row in pending,signoff-05,rci_top,signoff (OPEN: one clock pin slew 157.55 ps),0.220,0.000,0.013,0,0,910983,45039,502c7bb
+bank view and flat timing of scan_en compared on the layouts of signoff-04,view-checks-01,both,timing analysis (view 0.33 ns kinder: derates missing from the view's checks 0.186 ns),,,,,,,,5d1cb68
+incremental ECO on the bank of signoff-04,eco-01,rci_bank,ECO (predicted +0.115 ns; sign-off +0.095 ns),0.095,0.000,0.054,0,0,,,e68fc5e
+bank rebuilt with the clock-path limit and its scan-enable tree,bank-route-10,rci_bank,synth to views (first try stopped at the global-routing floor: -0.514 ns),0.457,0.000,0.046,0,0,381398,19736,c6f1ca9
+bank sign-off of bank-route-10,signoff-06,rci_bank,signoff (PASS),0.128,0.000,0.051,0,0,381398,19736,c6f1ca9
