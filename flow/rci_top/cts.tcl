@@ -221,11 +221,6 @@ proc build_branch {leaf tap spacing} {
   return $count
 }
 
-# clock nets to the SDC's clock-path slew limit, before the macro branches
-# are timed against the registers
-repair_clock_slew -placement
-detailed_placement
-
 # macro branches
 # Each macro clock pin gets a buffer beside it. Its branch taps the tree
 # where the pin's arrival and the macro's own latency meet the registers'
@@ -282,7 +277,10 @@ detailed_placement
 # built, before timing repair.
 read_sdc $::env(RCI_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
 
-# the branches' own nets to the same limit, ahead of timing repair
+# Clock nets to the SDC's clock-path slew limit, ahead of timing repair.
+# Run before the macro branches as well, the repair left the branch search
+# no tap for u_cm0's A port nearer than 0.65 ns, and its read path missed
+# setup by 0.246 ns at the tree stage.
 repair_clock_slew -placement
 estimate_parasitics -placement
 repair_timing_helper
