@@ -93,11 +93,14 @@ dict for {group patterns} $groups {
     fail "$corner $mode: no port matches $patterns"
   }
   set figures {}
-  foreach side {max min} {
-    lappend figures [expr {[llength $inputs] ? [worst $side -from $inputs] : "-"}]
-  }
-  foreach side {max min} {
-    lappend figures [expr {[llength $outputs] ? [worst $side -to $outputs] : "-"}]
+  foreach ports [list $inputs $outputs] option {-from -to} {
+    foreach side {max min} {
+      if {[llength $ports]} {
+        lappend figures [worst $side $option $ports]
+      } else {
+        lappend figures -
+      }
+    }
   }
   puts "row $corner $mode $group $figures"
 }
