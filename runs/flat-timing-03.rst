@@ -8,7 +8,7 @@ placement counts the paths that end inside the bank and those through its
 pins::
 
   flat_timing: slow func all setup WNS +0.132 ns TNS 0.000 ns, hold WNS +0.173 ns THS 0.000 ns
-  flat_timing: slow shift all setup WNS +16.615 ns TNS 0.000 ns, hold WNS +0.111 ns THS 0.000 ns
+  flat_timing: slow shift all setup WNS +16.064 ns TNS 0.000 ns, hold WNS +0.173 ns THS 0.000 ns
   flat_timing: fast func all setup WNS +2.371 ns TNS 0.000 ns, hold WNS +0.035 ns THS 0.000 ns
   flat_timing: fast shift all setup WNS +18.913 ns TNS 0.000 ns, hold WNS +0.035 ns THS 0.000 ns
   flat_timing: PASS setup WNS +0.132 ns (slow func), TNS 0.000 ns, hold WNS +0.035 ns (fast func), THS 0.000 ns at slow and fast, func and shift, four bank placements

@@ -119,27 +119,41 @@ The whole sign-off of both levels is:
     make signoff
 
 It builds every stage of both levels that is out of date (a stage reruns
-when the content of its inputs changes), runs `signoff run --record` on
+when the content of its inputs changes), writes the headed LEF and Liberty
+that the committed views/ are held to, runs `signoff run --record` on
 `rci_bank` and then `rci_top`, runs the project's own checks (flat timing,
-four-state simulation, scan shift, TopMetal2 spacing, clock slew, IR drop per
-rail, floorplan targets and latency per bank), and prints one table. It
-fails on a level that does not end SIGNOFF PASS or OPEN, or on an own check
-that fails without a row in signoff/pending.
+budget conformance, four-state simulation, scan shift, TopMetal2 spacing,
+clock slew, IR drop per rail, floorplan targets and latency per bank), and
+prints one table. It fails on a level that does not end SIGNOFF PASS or
+OPEN, or on an own check that fails without a row in signoff/pending.
 
 The final stage of each level (`make bank-final`, `make top-final`) ends in
 an ECO step: `signoff run --only parasitics` extracts the routed level, and
 flow/common/eco.tcl buffers each macro output whose extracted load reaches
-half of its Liberty limit, repairs slew, load, setup and hold on that
-extraction and routes the level again. A touch-up stage follows
-(`make bank-touchup`, `make top-touchup`, flow/common/touchup.tcl): sign-off
-extracts the level as the ECO left it, setup is repaired by sizing cells
-and hold where it misses, and only the nets of the changed cells are routed
-again. The views, the images and `make signoff` start from it.
+half of its Liberty limit, repairs clock-net slew, slew, load, setup and
+hold in mode func on that extraction, then hold in mode shift, and routes
+only the nets that it touched. The views (`make bank-views`, `make
+top-views`: LEF and one Liberty view a corner, each from an OpenROAD session
+of its own and timed with sign-off's extraction at that corner), the images
+and `make signoff` start from it.
 
-Other targets: `make bank-touchup`, `make top-touchup` and the stages before
-them, `make bank-views` (LEF and one Liberty view a corner, each from an
-OpenROAD session of its own), `make bank-sram-lead`, `make images`, and
-`make model` (the two Murphi models, outside CI). `make help` lists them.
+The hand-off is:
+
+    make handoff
+
+which writes build/handoff: the GDS, LEF, Liberty at slow, typical and
+fast, netlist and sign-off's SPEF at each corner of both levels, the SDC of
+each mode, doc/budgets.rst and a manifest with each file's size and SHA-256.
+It copies LEF and Liberty into views/, which are committed. It needs a
+finished `make signoff`, whose extraction it hands off.
+
+Reports that are not checks: `make clock-report` (insertion delay, skew,
+SRAM clock lead, clock-pin slew and tree cells of both levels and the flat
+design), `make port-slack` (the top's port groups) and `make
+check-antenna-strict` (the stricter antenna deck of the sign-off notes, on
+one GDS). Other targets: the stages of each level (`make help`), `make
+bank-sram-lead`, `make images`, and `make model` (the two Murphi models,
+outside CI).
 
 The project needs these tools on PATH: `signoff` (the sign-off command, which
 judges every level), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, with
@@ -156,8 +170,9 @@ script). The IHP SG13G2 PDK is read from `$PDK_ROOT/ihp-sg13g2`.
 | model/ | reference model, case generator, Murphi models |
 | tests/ | recorded cases and deliberate bad inputs |
 | constraints/ | SDC per level and mode |
+| views/ | LEF and Liberty of both levels, written by `make handoff` |
 | flow/ | Tcl flow library per level |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | scripts/ | CI, `make signoff` and the project's own checks |
-| doc/ | specification, floorplan note, review table |
+| doc/ | specification, plan, floorplan note, partition budgets, integration notes, review table |
 | runs/ | run table, run records, layout pictures, and signoff.csv, which `signoff run --record` writes |
