@@ -39,3 +39,5 @@ bank view and flat timing of scan_en compared on the layouts of signoff-04,view-
 incremental ECO on the bank of signoff-04,eco-01,rci_bank,ECO (predicted +0.115 ns; sign-off +0.095 ns),0.095,0.000,0.054,0,0,,,e68fc5e
 bank rebuilt with the clock-path limit and its scan-enable tree,bank-route-10,rci_bank,synth to views (first try stopped at the global-routing floor: -0.514 ns),0.457,0.000,0.046,0,0,381398,19736,c6f1ca9
 bank sign-off of bank-route-10,signoff-06,rci_bank,signoff (PASS),0.128,0.000,0.051,0,0,381398,19736,c6f1ca9
+top on the bank of bank-route-10,top-final-04,rci_top,synth to views (four tries stopped at placement or the tree stage),0.474,0.000,0.034,0,0,920060,45628,a486cb1
+top sign-off on the layouts of top-final-04 and the own checks,signoff-07,rci_top,signoff (every check passed; FAIL on a stale pending row; own: budgets and clock slew miss),0.323,0.000,0.035,0,0,920060,45628,a486cb1
