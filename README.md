@@ -11,50 +11,65 @@ in all.
 
 ![rci_top routed](runs/rci_top.png)
 
-The picture is the routed top (run top-final-03): the four bank placements,
+The picture is the routed top (run top-final-04): the four bank placements,
 the count-min SRAMs in the west and east arms, the hub band and the south
-arm. runs/rci_bank.png shows the routed bank (run bank-route-09), with its
+arm. runs/rci_bank.png shows the routed bank (run bank-route-10), with its
 four SRAM rows, their channels and the side column that joins them.
+
+## Release 1.0
+
+Release 1.0 is the layout that the flow of commit a486cb1 builds from the
+RTL of commit 7b64de1: rci_bank of run bank-route-10 and rci_top of run
+top-final-04. No later commit changes an input of a flow stage, so `make`
+rebuilds nothing on a later checkout with that build folder. Both levels
+were built from a build folder that began empty, stage by stage as `make`
+ran them. `signoff run --release` RELEASE_VERDICT (runs/release-1.0.rst).
+The project's own checks all pass but two, which stand in signoff/pending:
+budget conformance (one pin group 0.024 ns under its minimum at the fast
+corner) and clock slew against the SDCs' slow-corner limit (two clock-gate
+pins of the bank at 0.233 ns against 0.195 ns). The stricter antenna deck of
+the sign-off notes finds two nets over the ratio of 220 that may stand, which
+are not fixed.
+
+`make handoff` hands off the GDS, LEF and Liberty (slow, typical, fast) of
+both levels, their netlists, sign-off's SPEF at each corner, the SDC of each
+mode, doc/budgets.rst and a manifest of SHA-256 sums, in build/handoff. LEF
+and Liberty are committed in views/, and sign-off holds them equal to the
+rebuilt ones. doc/handoff.rst is the integration note for the parent.
 
 ## Targets and results
 
-Figures come from the RTL of commit 7b64de1, the flow of commit cdcd65f
-and the runs named. `make signoff` ran from end to end in its present order
-(run signoff-04): the bank ends SIGNOFF PASS, and the top
-ended SIGNOFF FAIL on one clock pin whose slew at the typical corner is
-157.55 ps against 150 ps, with every other check passed, DRC, LVS and the
-levels check among them. That item now stands in signoff/pending, and a
-run of the top alone on the same layout with that row (signoff-05) ends
-SIGNOFF OPEN with 29 checks passed; `make signoff`'s summary then reads
-every level passed or open. Flat timing misses by 0.086 ns in one
-placement, on scan_en in func. Each miss stands in signoff/pending with its figure.
+Figures come from the layouts of the release (flow commit a486cb1) and the
+runs named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| host command rate, workload run | at least 99.5% | 99.9% | bench `+test=workload` |
-| command to response, bank 0 to 3 | at most 10 cycles | 9, 9, 9, 9 | bench `+test=latency` |
-| bank setup, slow corner, routed | met | +0.086 ns | signoff-04, bank |
-| bank hold, fast corner, routed | met | +0.052 ns | signoff-04, bank |
-| bank DRC, LVS, antennas | clean | clean | signoff-04, bank |
-| bank slew and load at the SRAM pins | within Liberty | met | signoff-04, bank |
-| static IR drop per rail, bank plus top | within 3% (1.5% a level) | VDD 0.254%, VSS 0.198% | `make check-ir` in signoff-04 |
-| top setup, slow corner, routed | met | +0.220 ns | signoff-04, top |
-| top hold, fast corner, routed | met | +0.013 ns | signoff-04, top |
-| top clock-pin slew at typical | at most 150 ps | 157.55 ps at 1 of 8,510 pins (u_crossbar.g_bank[2].u_port.u_host_queue.count[2]) | signoff-04, top |
-| top DRC, LVS, antennas | clean | clean (run on the top of top-final-03); the stricter antenna deck was last run on the top of top-final-02 (one net at 201.7) | signoff-04, top |
-| bank utilization (cells over core less SRAMs, routed) | at least 56% | 60.2% | bank-route-09 |
-| SRAM clock lead over the flip-flops, slow corner | about 0.8 ns | 0.941 to 1.043 ns | `make bank-sram-lead`, bank-route-09 |
-| flat timing, four placements, slow func setup | met | -0.086 ns in u_bank2 (scan_en into the bank, TNS -4.053 ns); +0.072, +0.049, +0.054 ns in u_bank0, 1 and 3 | `make check-flat-timing` in signoff-04 |
-| flat timing, fast hold, func and shift | met | +0.039 ns (fast func) | `make check-flat-timing` in signoff-04 |
-| scan shift through every chain, routed netlists | pass | pass (2 bank chains of 1,626 to 1,627, 8 top chains of 2,689) | `make check-scan-shift` in signoff-04 |
-| TopMetal2 spacing (TM2.bR), both GDS | pass | pass, no line wider than 5 um | `make check-tm2` in signoff-04 |
-| top aspect ratio | at most 1.2 | 1.013 | `make check-floorplan-targets` in signoff-04 |
-| plain channel between partitions (north arm) | at most 40 um | 39.36 um | `make check-floorplan-targets` in signoff-04 |
-| control outputs known after reset, four-state | pass | pass | `make check-four-state` in signoff-04 |
-| bench mutants caught, all / control | 26 of 30 / 14 of 20 | 30 / 18 | signoff-05, top |
-| RTL lines / branches covered | 90% / 90% | 100% / 99.7% | signoff-05, top |
+| host command rate, workload run | at least 99.5% | 99.9% | signoff-07 (bench `+test=workload`) |
+| command to response, bank 0 to 3 | at most 10 cycles | 9, 9, 9, 9 | signoff-07 (bench `+test=latency`) |
+| bank setup, slow corner | met | +0.128 ns | signoff-06 |
+| bank hold, fast corner | met | +0.051 ns | signoff-06 |
+| top setup, slow corner | met | +0.323 ns | signoff-07 |
+| top hold, fast corner | met | +0.035 ns | signoff-07 |
+| flat timing, four placements, slow and fast, func and shift | met | setup +0.132 ns (slow func), hold +0.035 ns (fast func), TNS and THS 0 | flat-timing-03 |
+| bank pin budgets, four placements | kept | every group but `req_init_heat*` at u_bank3: 0.076 ns against its 0.1 ns minimum (fast) | signoff-07, doc/budgets.rst |
+| clock-pin slew at typical | at most 150 ps | bank 71.86 ps, top 82.25 ps | signoff-06, signoff-07 |
+| clock-path slew at slow, the SDCs' limit | at most 0.195 ns | top 0.193 ns; bank 0.233 ns at 2 of 5,658 pins (clock gates) | signoff-07 (`make check-clock-slew`) |
+| DRC, LVS, antennas (sign-off) | clean | clean at both levels | signoff-06, signoff-07 |
+| stricter antenna deck | ratio at most 220 | bank 259.3 (one net into u_tag1); top 259.3 (that bank net) and 224.0 | release-1.0 |
+| static IR drop per rail, bank plus top | within 3% (1.5% a level) | VDD 0.226%, VSS 0.176% | signoff-07 (`make check-ir`) |
+| die area, bank | at most 1,288,600 um2 | 1,242,429 um2 (1,240.32 x 1,001.70 um) | signoff-06 |
+| die area, top | at most 7,174,300 um2 | 6,933,229 um2 (2,650.56 x 2,615.76 um) | signoff-07 |
+| top aspect ratio | at most 1.2 | 1.013 | signoff-07 (`make check-floorplan-targets`) |
+| plain channel between partitions (north arm) | at most 40 um | 39.36 um | signoff-07 (`make check-floorplan-targets`) |
+| bank utilization (cells over core less SRAMs, routed) | at least 56% | 61.3% | bank-route-10 |
+| scan shift through every chain, routed netlists | pass | pass (2 bank chains of 1,626 to 1,627, 8 top chains of 2,689) | signoff-07 (`make check-scan-shift`) |
+| TopMetal2 spacing (TM2.bR), both GDS | pass | pass | signoff-07 (`make check-tm2`) |
+| control outputs known after reset, four-state | pass | pass | signoff-07 (`make check-four-state`) |
+| bench mutants caught, all / control | 85% / 70% | top 100% / 90%, bank 86.7% / 95% | signoff-07, signoff-06 |
+| RTL lines / branches covered | 90% / 90% | 100% / 99.7% | signoff-07 |
+| workload power, top with its banks | | 114.08 mW (bank alone 17.57 mW) | signoff-07, signoff-06 |
+| SRAM clock lead over the bank's flip-flops, slow corner | about 0.8 ns | 0.707 to 1.181 ns | signoff-07 (`make clock-report`) |
 | protocol models | pass | pass (2.3 M and 22.8 M states) | `make model`, model/README.rst |
-| top cells, first synthesis | about 16,000 | 32,216 | top-synth-02 |
 
 ## Status
 
@@ -63,43 +78,42 @@ rtl/. From here an RTL change needs a reason from a report, a review or a
 failing test.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst,
-doc/floorplan.rst), the review table (doc/design_review.rst), the two Murphi
-models, the reference model and its recorded cases, the full RTL, the
-top-level testbench with its mutant and coverage bars met, the constraints
-for both modes, and both levels from RTL to GDS under `make`, with no router
-violation and no antenna left. The flow estimates wires with RC fitted to
-sign-off's extraction. Its final stage repairs each routed level once more
-from sign-off's extraction (an ECO step, which first buffers each SRAM
-output at half of its load limit) and routes it again, and a touch-up stage
-then repairs from a second extraction by sizing and routes only the changed
-nets. `make signoff` ran from end to end (signoff-04): the bank signs off
-(SIGNOFF PASS), and the top (SIGNOFF OPEN in signoff-05) passes DRC, LVS, slack, electrical, antennas,
-IR drop, gate simulation, equivalence, crossings, power, levels, mutants,
-coverage and every constraint check. IR drop summed over both levels is
-0.254% on VDD and 0.198% on VSS. The own checks, run by their make targets
-in signoff-04, pass: scan shift through every chain, TopMetal2 spacing,
-floorplan targets, four-state reset and latency per bank; clock slew has no
-limit to judge.
+doc/floorplan.rst, doc/budgets.rst), the review table
+(doc/design_review.rst), the two Murphi models, the reference model and its
+recorded cases, the full RTL, the top-level testbench with its mutant and
+coverage bars met, the constraints for both modes, and both levels from RTL
+to GDS under `make`. The flow holds clock-path slew to a limit in the SDCs,
+repairs each routed level once more from sign-off's extraction in an ECO
+step that routes only what it touched (its predicted slack agreed with
+sign-off's within 20 ps in run eco-01), and writes timing views whose setup
+and hold arcs carry the level's derates (run view-checks-01). Both levels
+sign off (signoff-06, signoff-07), and flat timing passes in every
+placement at both corners and modes (flat-timing-03).
 
 Open:
-- one clock pin of the top, u_crossbar.g_bank[2].u_port.u_host_queue.count[2],
-  reads 157.55 ps of slew at the typical corner against 150 ps. It hangs on
-  an inner net of the tree (clknet_6_10_0_clk_regs: one sg13g2_buf_8, 253 fF).
-  No stage of the flow holds clock-path slew to 150 ps: the SDCs set no
-  clock-path limit, so the own clock-slew check has nothing to judge either.
-- flat timing of the four placements: -0.086 ns (TNS -4.053 ns) in u_bank2
-  on scan_en from the top's port into the bank's scan-enable pins in func.
-  The top alone reads +0.243 ns at that pin with the bank's timing view,
-  0.33 ns better than the flat design; the cause is not found.
-- IR drop is judged with ideal supplies at every pin shape of a level's
-  top layer, which understates a real bump or pad feed.
-- the stricter antenna deck of the sign-off notes (a copy of the kit's
-  deck that counts no diode, run by hand) last ran on the top of
-  top-final-02 and reported one net at a cumulative ratio of 201.7 against
-  200; the notes let a ratio up to 220 stand. It is a probe, not a make
-  target, and has not run on the present top.
+- budget conformance: `req_init_heat*` reaches u_bank3 0.076 ns after the
+  bank's mean clock at the fast corner, against the bank's 0.1 ns minimum.
+  Flat hold passes there (+0.051 ns). Lowering the minimum, as was done for
+  the other request pins, rebuilds both levels.
+- clock slew at the slow corner: two clock-gate clock pins of the bank read
+  0.233 ns against the SDCs' 0.195 ns. The project's check takes every pin of
+  the clock network; sign-off's electrical check holds the same limit and
+  passes, and at the typical corner the bank's worst clock pin is 71.86 ps.
+  The ECO step's estimate of those pins was at most 0.191 ns.
+- the stricter antenna deck: one net into an input pin of the bank's u_tag1
+  at 259.3 on Metal3, and one net of the top at 224.0 on Metal4, over the
+  220 that the sign-off notes let stand. Sign-off's antenna check and the
+  kit's deck pass both. Neither is fixed.
+- the banks' registers are clocked after the top's: 0.06 to 0.64 ns at the
+  slow corner, the north banks the latest, so the skew across the die is
+  1.262 ns (runs/signoff-07-clocks.rpt). Every path between the levels meets
+  timing with it.
+- IR drop is judged with ideal supplies at every pin shape of a level's top
+  layer, which understates a real bump or pad feed.
+- two control mutants survive the bench, because neither changes any output
+  of rci_top (tb/README.rst gives the reasoning).
 
-signoff/pending lists every open item with its figure.
+signoff/pending lists every open own check with its figure.
 
 ## Use
 
