@@ -234,19 +234,16 @@ top-views: build/rci_top/views.done
 
 # pictures of the routed levels, and of the placed ones
 .PHONY: images placed-images
+IMAGE = export QT_QPA_PLATFORM=offscreen; $(call RUN,$(1),flow/common/image.tcl,image) \
+	RCI_ODB=$(RCI_ROOT)/build/$(1)/$(2).odb RCI_IMAGE=$(RCI_ROOT)/runs/$(1)$(3).png
+
 images: build/rci_bank/final.done build/rci_top/final.done
-	export QT_QPA_PLATFORM=offscreen; for level in rci_bank rci_top; do \
-		$(call RUN,$$level,flow/common/image.tcl,image) \
-			RCI_ODB=$(RCI_ROOT)/build/$$level/6_final.odb \
-			RCI_IMAGE=$(RCI_ROOT)/runs/$$level.png; \
-	done
+	$(call IMAGE,rci_bank,6_final,)
+	$(call IMAGE,rci_top,6_final,)
 
 placed-images: build/rci_bank/place.done build/rci_top/place.done
-	export QT_QPA_PLATFORM=offscreen; for level in rci_bank rci_top; do \
-		$(call RUN,$$level,flow/common/image.tcl,image) \
-			RCI_ODB=$(RCI_ROOT)/build/$$level/3_place.odb \
-			RCI_IMAGE=$(RCI_ROOT)/runs/$$level.placed.png; \
-	done
+	$(call IMAGE,rci_bank,3_place,.placed)
+	$(call IMAGE,rci_top,3_place,.placed)
 
 # sign-off of both levels and the project's own checks, reports and hand-off
 include scripts/signoff.mk
