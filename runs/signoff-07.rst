@@ -106,9 +106,9 @@ run's bench):
      - VDD 0.078% + 0.147% = 0.226%, VSS 0.061% + 0.115% = 0.176%
      - 0 s
    * - latency per bank
-     - see release-1.0
-     -
-     -
+     - pass
+     - 9, 9, 9, 9 cycles (the release run's bench)
+     - 0 s
 
 Both misses stand in signoff/pending with their figures. Sign-off's own
 electrical check holds the same SDC limit as the clock-slew check and
