@@ -41,3 +41,4 @@ bank rebuilt with the clock-path limit and its scan-enable tree,bank-route-10,rc
 bank sign-off of bank-route-10,signoff-06,rci_bank,signoff (PASS),0.128,0.000,0.051,0,0,381398,19736,c6f1ca9
 top on the bank of bank-route-10,top-final-04,rci_top,synth to views (four tries stopped at placement or the tree stage),0.474,0.000,0.034,0,0,920060,45628,a486cb1
 top sign-off on the layouts of top-final-04 and the own checks,signoff-07,rci_top,signoff (every check passed; FAIL on a stale pending row; own: budgets and clock slew miss),0.323,0.000,0.035,0,0,920060,45628,a486cb1
+release runs of both levels and make handoff,release-1.0,both,signoff --release (bank PASS 31; top PASS 32) and handoff,0.128,0.000,0.035,0,0,,,bd64511

@@ -23,7 +23,8 @@ RTL of commit 7b64de1: rci_bank of run bank-route-10 and rci_top of run
 top-final-04. No later commit changes an input of a flow stage, so `make`
 rebuilds nothing on a later checkout with that build folder. Both levels
 were built from a build folder that began empty, stage by stage as `make`
-ran them. `signoff run --release` RELEASE_VERDICT (runs/release-1.0.rst).
+ran them. `signoff run --release` ends SIGNOFF PASS on both levels, rci_bank with 31
+checks passed and rci_top with 32 (runs/release-1.0.rst).
 The project's own checks all pass but two, which stand in signoff/pending:
 budget conformance (one pin group 0.024 ns under its minimum at the fast
 corner) and clock slew against the SDCs' slow-corner limit (two clock-gate
