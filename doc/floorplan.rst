@@ -200,8 +200,8 @@ The tree is built by the stock tree builder from sg13g2_buf_2, _4 and _8,
 with clusters of at most 8 sinks. The SRAM clock pins are taken off the
 clock net before it and hang afterwards on a branch of their own, which
 taps the tree net whose arrival puts them about 0.8 ns ahead of the
-flip-flops' mean at the slow corner. The routed bank measures 0.941 to
-1.043 ns (``make bank-sram-lead``, run bank-route-09). Clock gates (sg13g2_slgcp_1) stand in
+flip-flops' mean at the slow corner. The routed bank of the release
+measures 0.707 to 1.181 ns (``make clock-report``, run signoff-07). Clock gates (sg13g2_slgcp_1) stand in
 the tree, and one root that the builder gave 16 branches is split in two
 before routing to keep the fanout limit of 8. Placement is timed with ideal
 clocks.
@@ -534,19 +534,21 @@ are in the README.
      - setup WNS, slow (ns)
      - hold WNS, fast (ns)
    * - ``rci_bank``
-     - 19,636
-     - 374,528
-     - 60.2%
-     - +0.334
-     - +0.053
+     - 19,736
+     - 381,398
+     - 61.3%
+     - +0.457
+     - +0.046
    * - ``rci_top``
-     - 45,039
-     - 910,983
-     - 56.3%
-     - +0.336
-     - +0.037
+     - 45,628
+     - 920,060
+     - 56.9%
+     - +0.474
+     - +0.034
 
-The bank's SRAM clock pins run 0.941 to 1.043 ns ahead of its flip-flops at
-the slow corner. The top's utilization counts its cells over the core less
-the banks and count-min SRAMs, and has no target. ``make images`` draws the
+The figures are those of runs bank-route-10 and top-final-04, the layouts
+of release 1.0. The bank's SRAM clock pins run 0.707 to 1.181 ns ahead of
+its flip-flops at the slow corner. The top's utilization counts its cells
+over the core less the banks and count-min SRAMs, and has no target.
+``make images`` draws the
 routed levels into runs/rci_bank.png and runs/rci_top.png.
