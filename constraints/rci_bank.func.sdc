@@ -47,9 +47,13 @@ set_input_delay {*}$outside -min -0.2 $requests
 set_output_delay {*}$outside -max 3.0 [get_ports rsp_*]
 set_output_delay {*}$outside -min 0.0 [get_ports rsp_*]
 
-# INIT_HEAT from the register slave in the south arm, across half the die
+# INIT_HEAT from the register slave in the south arm, across half the die.
+# The slave's registers are clocked before the bank's, so at the fast
+# corner the value can reach the bank close to the bank's mean clock: 0.076
+# ns after it at u_bank3 on the top of signoff-07. The minimum is that of
+# the requests.
 set_input_delay {*}$outside -max 3.5 [get_ports req_init_heat*]
-set_input_delay {*}$outside -min 0.1 [get_ports req_init_heat*]
+set_input_delay {*}$outside -min -0.2 [get_ports req_init_heat*]
 
 # reset from the synchronizer at the top
 set_input_delay {*}$outside -max 3.0 [get_ports rst_n]

@@ -24,7 +24,7 @@ sdc = ["constraints/rci_bank.shift.sdc"]
 [[timing.port]]
 name = ["req_init_heat*"]
 modes = ["func"]
-input_ns = [0.1, 3.5]
+input_ns = [-0.2, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -268,11 +268,15 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 
   -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
-# antennas as in the route stage: diodes, then the router again
-# (repair_antennas returns true with no violation left, so the count of
-# check_antennas decides a round)
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# antennas with the route stage's margin (antenna_margin): diodes, then
+# the router again. repair_antennas returns true with no violation left,
+# so a round that adds no antenna cell ends the loop.
+for {set round 0} {$round < 3} {incr round} {
+  set cells [antenna_cell_count]
+  repair_antennas -ratio_margin [antenna_margin]
+  set added [expr {[antenna_cell_count] - $cells}]
+  puts "eco: antenna round $round added $added cells"
+  if {!$added && ![check_antennas]} break
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -154,11 +154,13 @@ proc repair_clock_slew {estimate} {
       }
     }
     set over {}
+    set wired {}
     set worst 0.0
     set worst_pin ""
     foreach driver $drivers {
       lassign $driver name output
       set net [expr {$output eq "port" ? [[$block findBTerm $name] getNet] : [$output getNet]}]
+      set net_worst 0.0
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         set slew [get_property [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
@@ -166,8 +168,22 @@ proc repair_clock_slew {estimate} {
           set worst $slew
           set worst_pin [[$load getInst] getName]/[[$load getMTerm] getName]
         }
+        if {$slew > $net_worst} {
+          set net_worst $slew
+        }
         if {$slew > $limit} {
           dict set over $name $output
+        }
+      }
+      # A net whose far pin gains more than half the limit over the
+      # driver's own output slew is limited by its wire, which a larger
+      # driver does not shorten (run signoff-07: a clock gate pin 0.251 ns
+      # behind an sg13g2_buf_8, 0.233 ns behind the sg13g2_buf_16 that
+      # replaced it). Such a net gets a repeater halfway to its far loads.
+      if {$output ne "port" && [dict exists $over $name]} {
+        set own [get_property [sta::find_pin $name/[[$output getMTerm] getName]] slew_max]
+        if {$net_worst - $own > 0.5 * $limit} {
+          dict set wired $name 1
         }
       }
     }
@@ -191,7 +207,13 @@ proc repair_clock_slew {estimate} {
         set index [lsearch -exact $family $master]
         if {$index >= 0} break
       }
-      if {$index < 0} {
+      if {[dict exists $wired $name]} {
+        set single [expr {[llength [[$output getNet] getITerms]] < 3}]
+        if {$single && [dict exists $buffered $name]} continue
+        set buffer [split_clock_loads $name $output $round]
+        dict set buffered $name 1
+        dict set buffered $buffer 1
+      } elseif {$index < 0} {
         lassign [$inst getLocation] x y
         buffer_clock_driver $name [$output getNet] $x $y sg13g2_buf_4
         dict set buffered $name 1
@@ -214,4 +236,52 @@ proc repair_clock_slew {estimate} {
     if {!$resized} break
   }
   global_connect
+}
+
+# OpenROAD's antenna check counts the metal that the router draws, but not
+# the metal behind a macro's pin, which the SRAMs' LEF gives per input pin
+# as ANTENNAMAXAREACAR: up to 70.2 on RM_IHPSG13_1P_512x64_c2_bm_bist and
+# 82.4 on RM_IHPSG13_2P_512x32_c2_bm_bist, against the cumulative limit of
+# 200. The stricter antenna deck read 259.3 on the bank's net into
+# u_tag1's A_ADDR[5], where OpenROAD read 188.7 (runs signoff-07). Diodes
+# are therefore placed with a margin of 42%, which keeps a net at or below
+# a ratio of 116 by OpenROAD's count, and 116 + 82.4 lies within 200.
+proc antenna_margin {} {
+  return 42
+}
+
+proc antenna_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The gates behind each input port get an antenna cell beside them, so
+# that the diffusion joins the gate below the layer of the pin. The parent
+# draws a port's wire from outside, and its own diode can join the net
+# above the pin's layer (stricter antenna deck, run signoff-07: 224.0 on
+# req_tag[3] of u_bank3, whose one gate is a delay cell 19 um inside the
+# Metal4 pin).
+proc protect_input_ports {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+      set diode [odb::dbInst_create $block $master "port_antenna_[incr count]"]
+      set box [$sink getBBox]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
+  puts "antenna: $count cells beside the gates of the input ports"
+  return $count
 }

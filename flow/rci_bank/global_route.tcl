@@ -12,6 +12,9 @@ split_clock_fanout 8
 
 # nets that the repairs since placement split across a row
 buffer_crossing_nets
+source $::env(RCI_FLOW)/common/repair.tcl
+protect_input_ports
+global_connect
 detailed_placement
 
 # The repair after global routing stops on a kept cell among the loads, so
