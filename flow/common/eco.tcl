@@ -194,6 +194,16 @@ detailed_placement
 eco_unlock
 eco_buffer_macro_outputs 0.5
 
+# The step routes every net that it edits again, and sign-off's extraction
+# of the new wire can read more than the step's estimate from the old one:
+# a clock gate's pin that it left at 0.195 ns read 0.197 ns after routing,
+# against the limit of 0.195 ns (the bank of 07e958d, sign-off extraction at
+# the slow corner). Its clock nets are therefore repaired to 95% of the
+# SDC's limit.
+rename clock_path_limit sdc_clock_path_limit
+proc clock_path_limit {} {
+  return [expr {0.95 * [sdc_clock_path_limit]}]
+}
 repair_clock_slew ""
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
