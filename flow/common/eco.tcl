@@ -48,6 +48,95 @@ proc eco_report {when} {
     [sta::max_capacitance_violation_count]]
 }
 
+# OpenROAD's antenna check counts the router's metal, not the metal behind
+# a macro's pin, which the macro's LEF gives per input pin as
+# ANTENNAMAXAREACAR (up to 82.4 on the SRAMs). repair_antennas with a
+# ratio margin was seen not to act on the routed database: the net into
+# u_bitmap's A_ADDR[5] kept a cumulative ratio of 152.0 on Metal4 by
+# OpenROAD's count with margins of 42% and 80%, and the stricter antenna
+# deck read 222.6 on it, the sum of the two (clean rebuild at 07e958d). Each
+# net into a macro input is therefore judged here with the pin's own
+# ratio added, and one over 90% of the layer's limit gets an antenna cell
+# beside the macro pin.
+proc eco_macro_pin_ratios {} {
+  set ratios {}
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    set file [open $lef]
+    set macro ""
+    set pin ""
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNAMAXAREACAR\s+([0-9.eE+-]+)} $line -> value]} {
+        set key $macro/$pin
+        if {![dict exists $ratios $key] || $value > [dict get $ratios $key]} {
+          dict set ratios $key $value
+        }
+      }
+    }
+    close $file
+  }
+  return $ratios
+}
+
+proc eco_macro_pin_antennas {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set ratios [eco_macro_pin_ratios]
+  set checked 0
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+      set pin [[$iterm getMTerm] getName]
+      if {![dict exists $ratios $macro/$pin]} continue
+      set own [dict get $ratios $macro/$pin]
+      incr checked
+      # the body runs in with_output_to_variable's own scope
+      with_output_to_variable report [list check_antennas -net [$net getName] -verbose]
+      set section 0
+      set worst 0.0
+      set worst_layer ""
+      foreach line [split $report "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+          set section [expr {$name eq "[$inst getName]/$pin"}]
+        } elseif {$section && [regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
+        } elseif {$section && [regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+        } elseif {$section && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
+          if {$limit > 0 && [info exists ratio] && ($ratio + $own) / $limit > $worst} {
+            set worst [expr {($ratio + $own) / $limit}]
+            set worst_layer $layer
+          }
+        }
+      }
+      if {$worst <= 0.9} continue
+      # beside the pin, outside the macro's nearer edge
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - 4 * $dbu}]
+      } else {
+        set y [expr {[$box yMax] + $dbu}]
+      }
+      set diode [odb::dbInst_create $block $diode_master "eco_macro_antenna_[incr added]"]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      puts [format "eco: %s beside %s/%s, ratio %.0f%% of the limit on %s with the pin's own %.1f" \
+        [$diode getName] [$inst getName] $pin [expr {100 * $worst}] $worst_layer $own]
+    }
+  }
+  puts "eco: $checked macro input nets judged, $added antenna cells beside macro pins"
+  return $added
+}
+
 # cell masters and places
 proc eco_state {} {
   set insts {}
@@ -179,6 +268,8 @@ global_route -start_incremental
 if {[info procs eco_global_route_started] ne ""} {
   eco_global_route_started
 }
+eco_macro_pin_antennas
+global_connect
 
 eco_parasitics
 eco_report before
