@@ -285,16 +285,50 @@ detailed_placement
 eco_unlock
 eco_buffer_macro_outputs 0.5
 
-# The step routes every net that it edits again, and sign-off's extraction
-# of the new wire can read more than the step's estimate from the old one:
-# a clock gate's pin that it left at 0.195 ns read 0.197 ns after routing,
-# against the limit of 0.195 ns (the bank of 07e958d, sign-off extraction at
-# the slow corner). Its clock nets are therefore repaired to 95% of the
-# SDC's limit.
-rename clock_path_limit sdc_clock_path_limit
-proc clock_path_limit {} {
-  return [expr {0.95 * [sdc_clock_path_limit]}]
+# Clock nets over the SDC's limit are judged from sign-off's extraction
+# before any edit. After a driver is resized, the step estimates its net
+# from the global route: on the clean rebuild at 07e958d it read the clock
+# gate pins of u_tag0_forward at 0.181 ns behind an upsized sg13g2_buf_16,
+# where sign-off's extraction of the rerouted net read 0.197 ns against the
+# limit of 0.195 ns. A net whose wire takes more than half the limit at its
+# worst pin, reckoned as the root of the difference of the squares of the
+# pin's and the driver's slews (there 0.252 and 0.208 ns, a wire of 0.142
+# ns), therefore gets a repeater halfway to its far loads, which a larger
+# driver would not give. repair_clock_slew then takes the nets that their
+# drivers limit.
+proc eco_split_wired_clock_nets {} {
+  set block [ord::get_db_block]
+  set limit [clock_path_limit]
+  set wired {}
+  foreach inst [$block getInsts] {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set driver [sta::find_pin [$inst getName]/[[$output getMTerm] getName]]
+      if {$driver eq "NULL" || ![sta::is_clock $driver]} continue
+      set own [get_property $driver slew_max]
+      set worst 0.0
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set slew [get_property [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+      if {$worst <= $limit || $worst <= $own} continue
+      set wire [expr {sqrt($worst * $worst - $own * $own)}]
+      if {$wire > 0.5 * $limit} {
+        lappend wired [list [$inst getName] $output $worst $own $wire]
+      }
+    }
+  }
+  # under the incremental global router, as in repair_clock_slew ""
+  set ::clock_estimate ""
+  foreach entry $wired {
+    lassign $entry name output worst own wire
+    puts [format "eco: clock net of %s, worst pin %.3f ns, driver %.3f ns, wire %.3f ns" $name $worst $own $wire]
+    split_clock_loads $name $output eco
+  }
+  puts "eco: [llength $wired] clock nets split for their wire"
 }
+eco_split_wired_clock_nets
 repair_clock_slew ""
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
