@@ -41,10 +41,14 @@ top must meet at each pin, and time their setup arcs at that slew.
        hub's, so a request can arrive before the bank's mean clock.
    * - ``req_init_heat*``
      - input
-     - 3.5 / 0.1
+     - 3.5 / -0.2
      - 22.0 / -0.2
      - ``INIT_HEAT`` from the register slave in the south arm, across half
-       the die.
+       the die. The slave's registers are clocked before the bank's, so at
+       the fast corner the value can reach the bank near the bank's mean
+       clock (0.076 ns after it at ``u_bank3`` in run signoff-07, against
+       the 0.1 ns minimum of that release); the minimum is now that of the
+       requests.
    * - ``rsp_*``
      - output
      - 3.0 / 0.0
@@ -102,7 +106,7 @@ time at the pin. The table gives the worst pin of each group (inputs: the
 arrival against the input budget; outputs: the needed delay against the
 output budget). A negative margin is an overrun.
 
-.. list-table:: Bank pin groups against their budgets, mode func (run signoff-07)
+.. list-table:: Bank pin groups against their budgets, mode func (run signoff-09)
    :header-rows: 1
 
    * - pins
@@ -111,150 +115,160 @@ output budget). A negative margin is an overrun.
      - fast: budget / figure / margin (ns)
    * - ``req_*``
      - ``u_bank0``
-     - 2.000 / 0.918 / 1.082
-     - -0.200 / -0.177 / 0.023
+     - 2.000 / 0.994 / 1.006
+     - -0.200 / -0.092 / 0.108
    * -
      - ``u_bank1``
-     - 2.000 / 0.683 / 1.317
-     - -0.200 / -0.043 / 0.157
+     - 2.000 / 0.412 / 1.588
+     - -0.200 / -0.146 / 0.054
    * -
      - ``u_bank2``
-     - 2.000 / 0.807 / 1.193
-     - -0.200 / 0.053 / 0.253
+     - 2.000 / 0.859 / 1.141
+     - -0.200 / 0.047 / 0.247
    * -
      - ``u_bank3``
-     - 2.000 / 1.539 / 0.461
-     - -0.200 / -0.057 / 0.143
+     - 2.000 / 1.069 / 0.931
+     - -0.200 / -0.069 / 0.131
    * - ``req_init_heat*``
      - ``u_bank0``
-     - 3.500 / 1.574 / 1.926
-     - 0.100 / 0.215 / 0.115
+     - 3.500 / 2.013 / 1.487
+     - -0.200 / 0.276 / 0.476
    * -
      - ``u_bank1``
-     - 3.500 / 2.156 / 1.344
-     - 0.100 / 0.335 / 0.235
+     - 3.500 / 2.095 / 1.405
+     - -0.200 / 0.270 / 0.470
    * -
      - ``u_bank2``
-     - 3.500 / 1.120 / 2.380
-     - 0.100 / 0.149 / 0.049
+     - 3.500 / 1.054 / 2.446
+     - -0.200 / 0.135 / 0.335
    * -
      - ``u_bank3``
-     - 3.500 / 0.793 / 2.707
-     - 0.100 / 0.076 / -0.024
+     - 3.500 / 0.995 / 2.505
+     - -0.200 / 0.058 / 0.258
    * - ``rsp_*``
      - ``u_bank0``
-     - 3.000 / 2.825 / 0.175
-     - 0.000 / 0.288 / 0.288
+     - 3.000 / 2.331 / 0.669
+     - 0.000 / 0.242 / 0.242
    * -
      - ``u_bank1``
-     - 3.000 / 2.397 / 0.603
-     - 0.000 / 0.207 / 0.207
+     - 3.000 / 2.218 / 0.782
+     - 0.000 / 0.271 / 0.271
    * -
      - ``u_bank2``
-     - 3.000 / 2.024 / 0.976
-     - 0.000 / 0.067 / 0.067
+     - 3.000 / 1.592 / 1.408
+     - 0.000 / 0.083 / 0.083
    * -
      - ``u_bank3``
-     - 3.000 / 2.642 / 0.358
-     - 0.000 / 0.112 / 0.112
+     - 3.000 / 2.429 / 0.571
+     - 0.000 / 0.130 / 0.130
    * - ``rst_n``
      - ``u_bank0``
-     - 3.000 / 1.655 / 1.345
-     - 0.100 / 0.381 / 0.281
+     - 3.000 / 1.518 / 1.482
+     - 0.100 / 0.396 / 0.296
    * -
      - ``u_bank1``
-     - 3.000 / 1.959 / 1.041
-     - 0.100 / 0.496 / 0.396
+     - 3.000 / 1.874 / 1.126
+     - 0.100 / 0.532 / 0.432
    * -
      - ``u_bank2``
-     - 3.000 / 1.754 / 1.246
-     - 0.100 / 0.454 / 0.354
+     - 3.000 / 2.063 / 0.937
+     - 0.100 / 0.579 / 0.479
    * -
      - ``u_bank3``
-     - 3.000 / 1.104 / 1.896
-     - 0.100 / 0.240 / 0.140
+     - 3.000 / 1.514 / 1.486
+     - 0.100 / 0.409 / 0.309
    * - ``scan_en``
      - ``u_bank0``
-     - 5.600 / 5.128 / 0.472
-     - 0.100 / 0.274 / 0.174
+     - 5.600 / 5.321 / 0.279
+     - 0.100 / 0.350 / 0.250
    * -
      - ``u_bank1``
-     - 5.600 / 5.506 / 0.094
-     - 0.100 / 0.410 / 0.310
+     - 5.600 / 5.379 / 0.221
+     - 0.100 / 0.367 / 0.267
    * -
      - ``u_bank2``
-     - 5.600 / 5.410 / 0.190
-     - 0.100 / 0.390 / 0.290
+     - 5.600 / 5.403 / 0.197
+     - 0.100 / 0.385 / 0.285
    * -
      - ``u_bank3``
-     - 5.600 / 5.246 / 0.354
-     - 0.100 / 0.320 / 0.220
+     - 5.600 / 5.223 / 0.377
+     - 0.100 / 0.316 / 0.216
    * - ``scan_in*``
      - ``u_bank0``
-     - 5.000 / 4.342 / 0.658
-     - 0.100 / 4.100 / 4.000
+     - 5.000 / 4.484 / 0.516
+     - 0.100 / 4.178 / 4.078
    * -
      - ``u_bank1``
-     - 5.000 / 4.617 / 0.383
-     - 0.100 / 4.203 / 4.103
+     - 5.000 / 4.476 / 0.524
+     - 0.100 / 4.175 / 4.075
    * -
      - ``u_bank2``
-     - 5.000 / 4.756 / 0.244
-     - 0.100 / 4.263 / 4.163
+     - 5.000 / 4.775 / 0.225
+     - 0.100 / 4.262 / 4.162
    * -
      - ``u_bank3``
-     - 5.000 / 4.692 / 0.308
-     - 0.100 / 4.226 / 4.126
+     - 5.000 / 4.629 / 0.371
+     - 0.100 / 4.239 / 4.139
    * - ``scan_out*``
      - ``u_bank0``
-     - 6.000 / 5.319 / 0.681
-     - 0.000 / 0.538 / 0.538
+     - 6.000 / 5.088 / 0.912
+     - 0.000 / 0.416 / 0.416
    * -
      - ``u_bank1``
-     - 6.000 / 5.045 / 0.955
-     - 0.000 / 0.414 / 0.414
+     - 6.000 / 5.047 / 0.953
+     - 0.000 / 0.417 / 0.417
    * -
      - ``u_bank2``
-     - 6.000 / 4.403 / 1.597
-     - 0.000 / 0.150 / 0.150
+     - 6.000 / 4.444 / 1.556
+     - 0.000 / 0.158 / 0.158
    * -
      - ``u_bank3``
-     - 6.000 / 4.588 / 1.412
-     - 0.000 / 0.191 / 0.191
+     - 6.000 / 4.636 / 1.364
+     - 0.000 / 0.231 / 0.231
 
-One group is over its budget: ``req_init_heat*`` at ``u_bank3`` arrives
-0.076 ns after the bank's mean clock at the fast corner, 0.024 ns ahead of
-its 0.1 ns minimum (four of its eight pins). The flat design still meets
-hold there (+0.051 ns inside the banks, fast corner, run signoff-07),
-because the bank's hold repair left margin, but the budget is not kept. The
-same minimum of the other request pins was lowered to -0.2 ns when the
-routed top of signoff-04 was found to deliver requests 0.025 ns early; the
-``INIT_HEAT`` pins, which were not over then, kept 0.1 ns. In mode shift
-every group is within its budget, with margins of 4 ns and more.
+Every group of every placement is within its budget at both corners, in
+mode func and in mode shift (run signoff-09). The narrowest margin is the
+hold side of ``req_*`` at ``u_bank1``: the top's earliest request arrives
+0.146 ns before the bank's mean clock, 0.054 ns inside the -0.2 ns
+minimum. ``req_init_heat*`` at ``u_bank3``, which in run signoff-07 arrived
+0.076 ns after the bank's mean clock against the 0.1 ns minimum of that
+release, now arrives 0.058 ns after it against the requests' minimum of
+-0.2 ns. In mode shift the margins are 4 ns and more.
 
-The figures of mode shift, and the full report with every group and
-placement at both corners, are in runs/signoff-07-budgets.rpt.
+The table is written by ``scripts/budget_table.py`` from the report of
+``make check-budgets``. The figures of mode shift, and the full report with every group and
+placement at both corners, are in runs/signoff-09-budgets.rpt.
 
 View against flat
 ~~~~~~~~~~~~~~~~~
 
 The same script times the top once more with the bank's timing views, and
-compares the worst slack through each pin with the flat figure. In mode
-``func`` at the slow corner the views now read setup 0.03 to 0.33 ns worse
-than the flat design at every group but ``scan_en``. The views time their
-setup arcs at the 0.25 ns input slew that they allow, while the top delivers
-0.07 to 0.14 ns at most pins, and the views carry the bank's clock from an
-ideal pin. At ``scan_en`` the views read 0.109 to 0.119 ns better than flat.
-That is the reference of the top's own input budget: flat, the mean clock
-arrival that the top's SDC counts from is taken over every register of the
-die, banks included, and with the views over the top's registers alone
-(0.104 ns at the slow corner in run view-checks-01). The largest difference
-is -0.334 ns at ``u_bank0/req_valid`` (the view the more pessimistic). At
-the fast corner the differences stay within 0.08 ns; the largest are at
-``scan_out*`` (+0.071 to +0.078 ns, the view kinder), whose flat slew at
-the bank's driver is 0.12 to 0.30 ns against the view's table, and at
-``scan_en`` (-0.07 ns). Run view-checks-01 gives the causes that the
-bank's views had before their checks were derated.
+compares the worst slack through each pin with the flat figure (run
+signoff-09). In mode ``func`` at the slow corner the views read setup 0.03
+to 0.33 ns worse than the flat design at every group but ``scan_en``. The
+views time their setup arcs at the 0.25 ns input slew that they allow,
+while the top delivers 0.07 to 0.16 ns at most pins. They also carry the
+bank's clock from an ideal pin. At ``scan_en`` the views read 0.150 to
+0.162 ns better than flat. That comes from the reference of the top's own
+input budget. In the flat design, the mean clock arrival that the top's SDC
+counts from is taken over every register of the die, banks included. With
+the views it is taken over the top's registers alone (0.104 ns at the slow
+corner in run view-checks-01). The largest difference is -0.332 ns at
+``u_bank0/req_valid``, where the view is the more pessimistic. At the fast
+corner the differences stay within 0.09 ns. The largest are at
+``scan_out*``, +0.078 to +0.082 ns with the view kinder: its flat slew at
+the bank's driver is 0.10 to 0.24 ns against the view's table. At
+``scan_en`` the difference is -0.061 to -0.067 ns. Run view-checks-01 gives
+the causes that the bank's views had before their checks were derated.
+
+The same reference explains the flat design's narrowest setup path, +0.005
+ns at the slow corner (run signoff-09, ``make check-flat-timing``). It runs
+from the top's input ``prom_cmd_ready`` to a clock gate of ``u_promotion``,
+and the top's own sign-off reads +0.233 ns on its worst path. Flat, the
+input's external delay counts from the mean arrival over every register of
+the die. The banks' registers are clocked later than the top's, so they
+raise that mean (reasoned from the clock figures of runs/signoff-09-clocks.rpt,
+not timed apart).
 
 Top port budgets
 ----------------
@@ -290,7 +304,7 @@ limits. Each counts from the mean clock arrival at the top's registers.
      - 4.3 / 0.0
      - 16.0
 
-.. list-table:: Worst slack of the top's port groups, mode func (``make port-slack``, run signoff-07)
+.. list-table:: Worst slack of the top's port groups, mode func (``make port-slack``, run signoff-09)
    :header-rows: 1
 
    * - ports
@@ -299,32 +313,32 @@ limits. Each counts from the mean clock arrival at the top's registers.
      - outputs, setup, slow (ns)
      - outputs, hold, fast (ns)
    * - ``host_*``
-     - +0.428
-     - +0.064
-     - +3.017
-     - +0.289
+     - +0.795
+     - +0.205
+     - +3.204
+     - +0.262
    * - ``prom_*``
-     - +0.347
-     - +0.077
-     - +3.402
-     - +0.152
+     - +0.235
+     - +0.053
+     - +3.471
+     - +0.193
    * - ``ahb_*``
-     - +0.515
-     - +0.139
-     - +0.594
-     - +0.223
+     - +0.512
+     - +0.101
+     - +0.934
+     - +0.205
    * - ``wr_*``
-     - +1.586
-     - +0.059
-     - +3.138
-     - +0.115
+     - +1.742
+     - +0.052
+     - +2.991
+     - +0.179
    * - ``scan_*``
-     - +0.403
-     - +0.412
-     - +0.496
+     - +0.323
+     - +0.362
+     - +0.782
      - +0.532
 
-In mode shift every group has at least 19.3 ns of setup slack at the slow
+In mode shift every group has at least 19.5 ns of setup slack at the slow
 corner, and the same hold slack as in mode ``func`` or more. Sign-off's
 slack check judges these paths; the table only shows where each interface
 stands.

@@ -201,7 +201,7 @@ with clusters of at most 8 sinks. The SRAM clock pins are taken off the
 clock net before it and hang afterwards on a branch of their own, which
 taps the tree net whose arrival puts them about 0.8 ns ahead of the
 flip-flops' mean at the slow corner. The routed bank of the release
-measures 0.707 to 1.181 ns (``make clock-report``, run signoff-07). Clock gates (sg13g2_slgcp_1) stand in
+measures 0.669 to 1.126 ns (``make clock-report``, run signoff-09). Clock gates (sg13g2_slgcp_1) stand in
 the tree, and one root that the builder gave 16 branches is split in two
 before routing to keep the fanout limit of 8. Placement is timed with ideal
 clocks.
@@ -520,7 +520,11 @@ whose slew is wire-bound scale by less than 1.53: on the top of signoff-04
 the ratio of the four worst clock pins was 1.42 to 1.74. The tree stage and
 the ECO step upsize every clock driver over the limit, split the loads of an
 sg13g2_buf_16 that is still over it, and buffer a clock gate or the clock
-port that is over it. The figures below are the flow's own extraction after
+port that is over it. A net whose wire takes more than half the limit at its
+worst pin gets a repeater halfway to its far loads instead of a larger
+driver. The ECO step judges that from sign-off's extraction before any edit,
+and takes the wire's share as the root of the difference of the squares of
+the pin's and the driver's slews (run bank-route-11). The figures below are the flow's own extraction after
 those steps; sign-off extracts again with max and min RC, and its figures
 are in the README.
 
@@ -534,21 +538,21 @@ are in the README.
      - setup WNS, slow (ns)
      - hold WNS, fast (ns)
    * - ``rci_bank``
-     - 19,736
-     - 381,398
-     - 61.3%
-     - +0.457
-     - +0.046
+     - 19,858
+     - 382,205
+     - 61.4%
+     - +0.328
+     - +0.056
    * - ``rci_top``
-     - 45,628
-     - 920,060
+     - 45,462
+     - 919,834
      - 56.9%
-     - +0.474
-     - +0.034
+     - +0.398
+     - +0.044
 
-The figures are those of runs bank-route-10 and top-final-04, the layouts
-of release 1.0. The bank's SRAM clock pins run 0.707 to 1.181 ns ahead of
-its flip-flops at the slow corner. The top's utilization counts its cells
+The figures are those of runs bank-route-11 and top-final-05, the layouts
+of release 1.0. The bank's SRAM clock pins run 0.669 to 1.126 ns ahead of
+its flip-flops at the slow corner (run signoff-09). The top's utilization counts its cells
 over the core less the banks and count-min SRAMs, and has no target.
 ``make images`` draws the
 routed levels into runs/rci_bank.png and runs/rci_top.png.

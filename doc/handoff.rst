@@ -10,11 +10,13 @@ for each mode (``func`` and ``shift``), which ``make handoff`` gathers in
 build/handoff with a manifest of their sizes and SHA-256 sums. Behaviour at the ports is specified in the *Fengcheng-RCI
 interface specification*, and these notes cover what the parent needs to
 place, connect, clock, reset, test and feed the block. Unless stated
-otherwise, layout figures come from the routed top of run top-final-04 and
-sign-off figures from runs signoff-06 and signoff-07.
+otherwise, layout figures come from the routed top of run top-final-05 and
+sign-off figures from runs signoff-08 and signoff-09.
 
-The block is not signed off. The open items are listed under `Open items and
-known limits`_.
+Both levels sign off: ``make signoff`` ends with rci_bank and rci_top SIGNOFF
+PASS and every own check passing (runs signoff-08 and signoff-09), and
+``signoff run --release`` passes on both (run release-1.0). The open items
+are listed under `Open items and known limits`_.
 
 Outline
 -------
@@ -167,23 +169,23 @@ block, so that both sides see the same edge. The top does the same for each
 bank, whose clock branch is tapped where its arrival plus the latency of the
 bank view meets the mean arrival at the top registers (flow/rci_top/cts.tcl).
 
-.. list-table:: Insertion delay, ``clk`` pin to the mean of the block's registers (run signoff-07)
+.. list-table:: Insertion delay, ``clk`` pin to the mean of the block's registers (run signoff-09)
    :header-rows: 1
 
    * - corner
      - insertion delay (ns)
    * - slow, 1.08 V, 125 C
-     - 2.862
+     - 2.844
    * - typical, 1.20 V, 25 C
-     - 1.795
+     - 1.788
    * - fast, 1.32 V, -40 C
-     - 1.209
+     - 1.208
 
 ``make top-views`` writes the flow's measure of the same figure beside each
 Liberty view (rci_top_slow.latency, rci_top_typ.latency,
 rci_top_fast.latency). The arcs of the Liberty views already include the
 clock tree of the block. The registers on
-port paths lie within 0.376 ns of the mean (run signoff-07).
+port paths lie within 0.371 ns of the mean (run signoff-09).
 
 A parent tree that matches the block at one corner need not match it at
 another, because the two trees can scale differently between corners. Any
@@ -233,7 +235,7 @@ where a chain leaves, because one would open half a period late and miss the
 4.3 ns budget of ``scan_out`` in mode ``func``. The two flip-flops of the
 reset synchronizer are in no chain.
 
-.. list-table:: Scan chains (``make check-scan-shift``, run signoff-07)
+.. list-table:: Scan chains (``make check-scan-shift``, run signoff-09)
    :header-rows: 1
 
    * - chain
@@ -292,20 +294,20 @@ Sign-off's power figure is taken from the testbench's workload run
 netlist with extracted parasitics, and counts each bank at the power of the
 sign-off run of the bank.
 
-.. list-table:: Power and static IR drop (run signoff-07)
+.. list-table:: Power and static IR drop (run signoff-09)
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - workload power, block with its four banks
-     - 114.08 mW
+     - 114.45 mW
      -
    * - static IR drop on VDD, bank and top summed
-     - 0.226%
+     - 0.239%
      - 3%, 1.5% a level
    * - static IR drop on VSS, bank and top summed
-     - 0.176%
+     - 0.205%
      - 3%, 1.5% a level
 
 The IR-drop figures assume ideal supplies at every TopMetal2 pin shape, as
@@ -314,9 +316,10 @@ described under `Supplies`_.
 Open items and known limits
 ---------------------------
 
-Both levels end SIGNOFF PASS in ``signoff run --release`` (runs
-release-1.0; the top's verdict is in that record). Two of the project's own
-checks miss, and stand in signoff/pending with their figures.
+Both levels end SIGNOFF PASS in ``make signoff`` (runs signoff-08 and
+signoff-09) and in ``signoff run --release`` (run release-1.0). Every own
+check of the project passes, and signoff/pending is empty. The limits that
+remain are these.
 
 .. list-table::
    :header-rows: 1
@@ -324,28 +327,31 @@ checks miss, and stand in signoff/pending with their figures.
    * - item
      - figure and state
      - run
-   * - budget conformance
-     - ``req_init_heat*`` reaches ``u_bank3`` 0.076 ns after the bank's mean
-       clock at the fast corner, against the bank's 0.1 ns minimum. Flat
-       hold passes there. The *Fengcheng-RCI partition budgets* give every
-       group and placement.
-     - signoff-07
-   * - clock-pin slew at the slow corner
-     - Two clock-gate clock pins of the bank read 0.233 ns against the SDCs'
-       0.195 ns. Sign-off's electrical check, which holds the same limit,
-       passes, and every clock pin is within 150 ps at the typical corner
-       (bank 71.86 ps).
-     - signoff-07
    * - stricter antenna deck
      - A copy of the kit's deck that counts no diode (``make
-       check-antenna-strict``) finds on the bank one net into an input of
-       ``u_tag1`` at a cumulative ratio of 259.3 on Metal3, over the 220 that
-       the sign-off notes let stand, and one at 205.6. It is not fixed.
+       check-antenna-strict``) passes the bank's GDS with no net over 200.
+       In the top's GDS it finds ``req_bucket[5]`` of ``u_bank3`` at a
+       cumulative ratio of 369.2 on Metal4, over the 220 that the sign-off
+       notes let stand. Two more nets, at 216.9 and 206.2, lie within that
+       tolerance. The bank's antenna cell for that input was legalized 75
+       um from its gate and joined through Metal5. It is not fixed.
      - release-1.0
+   * - flat setup margin on the top's inputs
+     - Flat, ``prom_cmd_ready`` reaches a clock gate of ``u_promotion`` with
+       +0.005 ns at the slow corner, against +0.235 ns with the bank's views
+       (``make port-slack``). The flat reference of the input budget is the
+       mean clock arrival over every register, and the banks' later
+       registers raise it. A parent tree clocked to the top's own registers
+       gains that difference back.
+     - signoff-09
+   * - clock-path slew at the slow corner
+     - The bank's worst clock pin reads 0.194 ns against the SDCs' 0.195 ns
+       (3 pins within 10% below it), the top's 0.191 ns (6 pins).
+     - signoff-09
    * - IR drop with ideal supplies
      - Every TopMetal2 pin shape is taken as an ideal supply, which
        understates a real feed (see `Supplies`_).
-     - signoff-07
+     - signoff-09
    * - SDC of the hand-off
      - Both SDCs of the top source the Tcl procedures of the sign-off command
        (/opt/signoff/sdc.tcl) for the mean clock arrival that the budgets
@@ -377,7 +383,7 @@ The results are rebuilt by make from a checkout, with the installed
 /opt/orfs/flow by default, with the ihp-sg13g2 platform), Yosys, OpenSTA,
 KLayout, Verilator, Icarus Verilog and Python 3 on PATH, and the PDK in
 ``$PDK_ROOT/ihp-sg13g2`` (``$PDK_ROOT`` is /opt/pdk by default). The stage
-digests of top-final-04 record OpenROAD 26Q2 and Yosys 0.69. Results are
+digests of top-final-05 record OpenROAD 26Q2 and Yosys 0.69. Results are
 written under build/. A stage runs again only when the content of its inputs
 changes.
 
@@ -395,29 +401,31 @@ results, which has 15 cores and 48 GB of memory.
      - the routed bank in build/rci_bank (6_final.odb, .gds, .v, .spef), its
        LEF, a Liberty view a corner and its mean clock arrival in
        build/rci_bank/abstract
-     - floorplan 11 s, placement 2 min, tree 2 min, routing 34 min, final
-       stage with the ECO step 11 min, views 2 min (bank-route-10)
+     - synthesis 11 s, floorplan 12 s, placement 2 min, tree 2 min, routing
+       31 min, final stage with the ECO step 12 min, views 2 min
+       (bank-route-11)
    * - ``make top-views`` (``top-synth`` to ``top-views``)
      - the routed top in build/rci_top, on the bank's views and GDS, and
        its LEF and Liberty views
-     - floorplan 1 min, placement 6 min, tree 6 min, routing 46 min, final
-       stage with the ECO step 17 min, views 6 min (top-final-04)
+     - floorplan under a minute, placement 7 min, tree 6 min, routing 47
+       min, final stage with the ECO step 13 min, views 5 min
+       (top-final-05)
    * - ``make signoff``
      - both levels rebuilt where out of date, ``signoff run --record`` on
        the bank and then the top, the project's own checks, one summary
-     - sign-off 16 minutes for the bank (signoff-06) and 47 for the top
-       (signoff-07, DRC 2,548 s), on 5 jobs each; flat timing 8 minutes,
-       budget conformance 8, scan shift 2, clock slew 2, the rest seconds
+     - 71 minutes with no stage out of date (signoff-09): sign-off 15
+       minutes for the bank and 36 for the top (DRC 2,133 s), on 5 jobs
+       each, then the own checks
    * - ``make handoff``
      - GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the
        budgets and a manifest in build/handoff; LEF and Liberty in views/
-     - under a minute (release-1.0)
+     - seconds (release-1.0)
    * - ``make clock-report``, ``make port-slack``
-     - runs/signoff-07-clocks.rpt, the port slack table of doc/budgets.rst
-     - 200 s with 3 threads, 100 s
+     - runs/signoff-09-clocks.rpt, the port slack table of doc/budgets.rst
+     - 155 s with 4 threads, under a minute
    * - ``make check-antenna-strict``
      - the stricter antenna deck on one GDS
-     - bank 299 s, top 1,094 s of KLayout (release-1.0)
+     - bank 277 s, top 994 s of KLayout (release-1.0)
    * - ``make images``
      - runs/rci_bank.png and runs/rci_top.png
      - not recorded

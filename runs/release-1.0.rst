@@ -1,21 +1,42 @@
 release-1.0: the release runs
 =============================
 
-Release 1.0 is the layout that the flow of commit a486cb1 builds from the
-RTL of commit 7b64de1. A checkout of the flow in its own folder built both
-levels with ``make bank-views`` and ``make top-final top-views`` into a build
-folder that began empty. Flow changes landed while it ran, and each time
-``make`` rebuilt the stages whose inputs they changed: the last commit that
-changed an input of a bank stage is c6f1ca9 (the ECO step), of a top stage
-a486cb1 (the top's tree stage). No later commit changes an input of a flow
-stage, so on a checkout of the release commit with that build folder
-``make`` rebuilds nothing.
+Release 1.0 is the layout that the flow of commit 2d2ce09 builds from the
+RTL of commit 7b64de1: rci_bank of run bank-route-11 and rci_top of run
+top-final-05. It replaces the layouts of bank-route-10 and top-final-04,
+whose release runs passed but whose own checks missed on budget
+conformance and clock slew (runs signoff-06 and signoff-07).
 
-``make signoff`` did not run as one command. Its steps ran one by one, in its
-order, on those layouts: the bank's sign-off with ``--record``
-(signoff-06), the headed views (``make handoff-views``), the top's sign-off
-with ``--record`` (signoff-07), and the own checks by their make targets.
-Then ``signoff run --release`` ran on each level, and ``make handoff``.
+How it was built and signed off
+-------------------------------
+
+1. ``make signoff`` began at 13:22 UTC on a checkout of 07e958d, with a
+   build folder that began empty. It built the bank and stopped in the
+   top's placement, when the bank's own checks showed a clock-gate pin at
+   0.197 ns and one antenna net at 222.6 (bank-route-11). Three commits
+   changed only the ECO step (fb68cbb, 5525366, 2d2ce09). ``make
+   signoff`` on 2d2ce09 then rebuilt the bank from its final stage and the
+   top from its floorplan in the same build folder. The run was stopped as
+   it began the bank's sign-off, because the committed views/ were still
+   those of the earlier layouts, and sign-off's rebuilt check holds them
+   equal to the rebuilt ones.
+2. Commit 6e18e01 adds those views, as ``make handoff-views`` had written
+   them.
+3. ``make signoff`` ran as one command on a checkout of 6e18e01 in that
+   build folder (15:57 to 17:08 UTC, 70 min 44 s). It rebuilt no stage, and
+   its log holds no "inputs changed". rci_bank and rci_top ended SIGNOFF
+   PASS, every own check passed, and signoff/pending was empty (signoff-08,
+   signoff-09).
+4. Commits 59d0c2c and 505bcab add the figures that ``--record`` wrote to
+   runs/signoff.csv. ``signoff run --release`` ran on each level, on a
+   checkout of those commits with the same build folder and an output
+   folder of its own.
+5. ``make handoff``, ``make images``, ``make port-slack``, ``make
+   clock-report`` and ``make check-antenna-strict`` ran on the same
+   results.
+
+No later commit changes an input of a flow stage, so on a checkout of the
+release commit with that build folder ``make`` rebuilds nothing.
 
 Wall time of each stage
 -----------------------
@@ -24,93 +45,75 @@ Wall time of each stage
    :header-rows: 1
 
    * - step
-     - wall time
+     - wall time (make's stamps)
      - run
-   * - bank: floorplan, placement, tree
-     - 11 s, 2 min 7 s, 1 min 39 s
-     - bank-route-10
+   * - bank: synthesis, floorplan, placement, tree
+     - 11 s, 12 s, 2 min 16 s, 1 min 30 s
+     - bank-route-11
    * - bank: routing (global and detailed)
-     - 34 min
-     - bank-route-10
-   * - bank: final stage, extraction and ECO step
-     - 10 min 53 s
-     - bank-route-10
+     - 31 min 27 s
+     - bank-route-11
+   * - bank: final stage, extraction and ECO step (2d2ce09)
+     - 12 min 8 s
+     - bank-route-11
    * - bank: views, three corners, with sign-off's extraction
-     - 1 min 47 s
-     - bank-route-10
+     - 1 min 46 s
+     - bank-route-11
    * - top: floorplan, placement, tree
-     - 31 s, 5 min 52 s, 6 min 27 s
-     - top-final-04
+     - 37 s, 6 min 38 s, 6 min 22 s
+     - top-final-05
    * - top: routing
-     - 45 min 57 s
-     - top-final-04
+     - 47 min 10 s
+     - top-final-05
    * - top: final stage, extraction and ECO step
-     - 17 min 5 s
-     - top-final-04
+     - 13 min 3 s
+     - top-final-05
    * - top: views
-     - 5 min 46 s
-     - top-final-04
-   * - ``signoff run`` on the bank, ``--record``
-     - 16 min
-     - signoff-06
-   * - ``signoff run`` on the top, ``--record``
-     - 44 min (DRC 2,548 s)
-     - signoff-07
-   * - own checks
-     - flat timing 494 s, budgets 481 s, scan shift 101 s, clock slew 128 s,
-       the rest 3 s or less
-     - signoff-07
+     - 5 min 28 s
+     - top-final-05
+   * - ``make signoff`` on 6e18e01, no stage out of date
+     - 70 min 44 s: the bank's sign-off 15 min, the top's 36 min (DRC
+       2,133 s), the own checks 20 min
+     - signoff-08, signoff-09
    * - ``signoff run --release`` on the bank
-     - 12 min (its last check at 731 s)
-     - release-1.0
+     - 11 min 53 s
+     - this record
    * - ``signoff run --release`` on the top
-     - 24 min (its last check, mutants, at 1,413 s; DRC 1,089 s)
-     - release-1.0
+     - 21 min 54 s
+     - this record
    * - ``make handoff``
-     - 2 s: no stage was out of date, 23 files and the manifest, views/ unchanged
-     - release-1.0
-   * - stricter antenna deck, bank and top
-     - 299 s and 1,094 s of KLayout
-     - release-1.0
+     - seconds: 23 files and the manifest, views/ unchanged
+     - this record
+   * - ``make clock-report``
+     - 155 s
+     - signoff-09
+   * - stricter antenna deck, top and bank
+     - 994 s and 266 s of KLayout
+     - this record
 
 Release runs
 ------------
 
 The bank's release run::
 
+  PASS  rebuilt      4 of 4 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 653 s
+  PASS  mutants      2 of 2 items passed, 711 s
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS rci_bank: 31 passed; not applicable: frozen, levels, faults
 
-The top's release run, with signoff/pending holding only the rows of the
-two own checks::
+The top's release run::
 
-  PASS  clocks       10 of 10 items passed, 622 s
+  PASS  rebuilt      4 of 4 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 937 s
+  PASS  clocks       10 of 10 items passed, 992 s
+  PASS  mutants      2 of 2 items passed, 1307 s
+  PASS  levels       1 of 1 items passed, 0 s
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS rci_top: 32 passed; not applicable: frozen, faults
 
-``scripts/signoff_summary.py`` read both release runs and the own checks::
-
-  rci_bank           SIGNOFF PASS    3 n/a, 31 pass
-  rci_top            SIGNOFF PASS    2 n/a, 32 pass
-  flat_timing        PASS            setup WNS +0.132 ns (slow func), TNS 0.000 ns, hold WNS +0.035 ns (fast func), THS 0.000 ns ...
-  clock_slew         FAIL (pending)  in 2 of 8 sessions (rci_bank, rci_top), worst 0.233 ns at u_tag0_forward.u_read_gate.u_cell/CLK (rci_bank slow func)
-  budgets            FAIL (pending)  4 pins over their budgets; largest view-flat slack difference -0.334 ns at slow shift u_bank0/req_valid ...
-  make signoff: every level passed or is open, and every own check passed or is pending, logs in build/signoff/own
-
-Four-state, scan shift, TopMetal2 spacing, IR drop, floorplan targets and
-latency passed (signoff-07).
-
-``make handoff`` on the release commit rebuilt no stage, wrote build/handoff
-(23 files and MANIFEST with their SHA-256 sums) and left the committed
-views/ unchanged.
-
-Figures against the README
---------------------------
-
-Every figure of the README's table of targets comes from signoff-06,
-signoff-07, flat-timing-03, bank-route-10 or this record, on the layouts
-above. The release runs compare the main figures with runs/signoff.csv,
-which signoff-06 and signoff-07 wrote, and passed that check (record).
+``make handoff`` rebuilt no stage. It wrote build/handoff, 23 files and a
+MANIFEST with their SHA-256 sums, and left the committed views/ unchanged.
 
 Stricter antenna deck
 ---------------------
@@ -118,28 +121,30 @@ Stricter antenna deck
 ``make check-antenna-strict`` ran the stricter copy of the kit's antenna
 deck from the sign-off notes, which counts no diode, on both GDS files::
 
-  antenna_strict: FAIL 1 nets over a cumulative ratio of 220 and 0 violations of other rules, worst ratio 259.3
-    net of 2 gates at polygon: (402.075,356.865;...): worst cumulative ratio 259.3 (Ant.b_Metal3), over the tolerance
-    net of 2 gates at polygon: (390.855,340.065;...): worst cumulative ratio 205.6 (Ant.b_Metal4), tolerated
+  antenna_strict: PASS 0 nets over 200, none over 220, worst ratio none        (rci_bank)
 
-  antenna_strict: FAIL 2 nets over a cumulative ratio of 220 and 0 violations of other rules, worst ratio 259.3
-    net of 2 gates at polygon: (402.075,356.865;...): worst cumulative ratio 259.3 (Ant.b_Metal3), over the tolerance
-    net of 2 gates at polygon: (1469.97,1000.69;...): worst cumulative ratio 224.0 (Ant.b_Metal4), over the tolerance
+  antenna_strict: FAIL 1 nets over a cumulative ratio of 220 and 0 violations of other rules, worst ratio 369.2
+    net of 2 gates at polygon: (1414.29,968.485;...): worst cumulative ratio 369.2 (Ant.b_Metal4), over the tolerance
+    net of 2 gates at polygon: (1287.98,1679.125;...): worst cumulative ratio 216.9 (Ant.b_Metal4), tolerated
+    net of 2 gates at polygon: (1271.18,1618.645;...): worst cumulative ratio 206.2 (Ant.b_Metal4), tolerated
 
-The bank's net runs into an input pin of ``u_tag1`` (the gates inside the
-SRAM's layout). The top's report holds the same bank net and one net of its
-own at 224.0; four more nets lie between 200 and 220, which the notes let
-stand. Sign-off's antenna check and the kit's deck pass both levels. These
-nets are not fixed in this release.
+The bank's two nets of the earlier release (259.3 into ``u_tag1``, 205.6)
+are gone. The top's net over 220 lies in ``u_bank3`` (R180). Its gate, at
+bank coordinates (1231.4, 36.8), is the input of hold10993, the delay cell
+behind the bank input ``req_bucket[5]``, which enters on Metal2. The
+bank's antenna cell for that input, port_antenna_7, was legalized at
+(1222.6, 109.6), 75 um from the gate. The router joined it through Metal3,
+Metal4 and Metal5 (read from the bank's routed wire). So the cell does not
+protect the gate below Metal5, and its own wire adds Metal3 and Metal4 to
+the gate's side, on top of the top's wire to the pin. The earlier release
+read 224.0 on ``req_tag[3]`` of the same bank. A fix places the cell at its
+gate before the other cells are legalized, and rebuilds both levels. It is
+not fixed in this release.
 
-Not run or not met
-------------------
+Figures against the README
+--------------------------
 
-- ``make signoff`` as one command, for the reason above.
-- Budget conformance fails on ``req_init_heat*`` at ``u_bank3`` (0.024 ns
-  under its minimum at the fast corner), and the clock-slew check on two
-  clock-gate pins of the bank (0.233 ns against 0.195 ns at the slow
-  corner). Both stand in signoff/pending.
-- ``make images`` drew nothing before a fix of its loop (an empty thread
-  count); runs/rci_bank.png and runs/rci_top.png were drawn from these
-  layouts after it.
+Every figure of the README's table of targets comes from signoff-08,
+signoff-09 or this record, on the layouts above. The release runs compare
+the main figures with runs/signoff.csv, which signoff-08 and signoff-09
+wrote, and passed that check (record).

@@ -42,3 +42,7 @@ bank sign-off of bank-route-10,signoff-06,rci_bank,signoff (PASS),0.128,0.000,0.
 top on the bank of bank-route-10,top-final-04,rci_top,synth to views (four tries stopped at placement or the tree stage),0.474,0.000,0.034,0,0,920060,45628,a486cb1
 top sign-off on the layouts of top-final-04 and the own checks,signoff-07,rci_top,signoff (every check passed; FAIL on a stale pending row; own: budgets and clock slew miss),0.323,0.000,0.035,0,0,920060,45628,a486cb1
 release runs of both levels and make handoff,release-1.0,both,signoff --release (bank PASS 31; top PASS 32) and handoff,0.128,0.000,0.035,0,0,,,bd64511
+bank rebuilt from an empty build folder: wire-limited clock nets split and SRAM-pin antennas in the ECO step (three ECO attempts),bank-route-11,rci_bank,synth to views,0.328,0.000,0.056,0,0,382205,19858,2d2ce09
+top on the bank of bank-route-11 in the same build,top-final-05,rci_top,synth to views,0.398,0.000,0.044,0,0,919834,45462,2d2ce09
+make signoff step one: bank sign-off,signoff-08,rci_bank,signoff (PASS 30),0.130,0.000,0.055,0,0,382205,19858,6e18e01
+make signoff from the clean build: top sign-off and every own check,signoff-09,rci_top,signoff (PASS 31; every own check PASS),0.233,0.000,0.050,0,0,919834,45462,6e18e01
