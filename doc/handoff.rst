@@ -43,7 +43,7 @@ carry no signal pin. A position is the centre of the pin shape along its
 edge, as x for the south edge and y for the east edge. For a bus the first
 layer named is that of its lowest bit, and the bits follow in order of rising
 position. The tables below are generated from the routed top's database
-(run top-final-03; the pins are the same in top-final-04) by
+(run top-final-03; the table was written again from top-final-05 and came out the same) by
 ``scripts/pin_table.py``.
 
 .. include:: generated/rci_top_pins.rst
