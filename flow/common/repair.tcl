@@ -244,8 +244,13 @@ proc repair_clock_slew {estimate} {
 # 82.4 on RM_IHPSG13_2P_512x32_c2_bm_bist, against the cumulative limit of
 # 200. The stricter antenna deck read 259.3 on the bank's net into
 # u_tag1's A_ADDR[5], where OpenROAD read 188.7 (runs signoff-07). Diodes
-# are therefore placed with a margin of 42%, which keeps a net at or below
-# a ratio of 116 by OpenROAD's count, and 116 + 82.4 lies within 200.
+# are therefore placed after global routing with a margin of 42% on the
+# router's estimate. That margin does not bound a routed net: on the routed
+# database of run bank-route-11 repair_antennas with it placed nothing
+# while the deck read 222.6 on an SRAM input. The ECO step therefore adds
+# the SRAM pin's own share to OpenROAD's ratio and places a diode beside
+# each SRAM input above 90% of the limit (eco_macro_pin_antennas in
+# flow/common/eco.tcl).
 proc antenna_margin {} {
   return 42
 }
@@ -260,28 +265,120 @@ proc antenna_cell_count {} {
   return $count
 }
 
-# The gates behind each input port get an antenna cell beside them, so
-# that the diffusion joins the gate below the layer of the pin. The parent
-# draws a port's wire from outside, and its own diode can join the net
-# above the pin's layer (stricter antenna deck, run signoff-07: 224.0 on
-# req_tag[3] of u_bank3, whose one gate is a delay cell 19 um inside the
-# Metal4 pin).
-proc protect_input_ports {} {
+# Each input port gets an antenna cell under its pin, so that the parent's
+# wire, which reaches the gates only through the pin, meets a diode below
+# or at the pin's layer. The cells were first put beside each port's gates
+# after placement. In the crowded corner under the pins the legalizer moved
+# all 91 of them 30 to 170 um away, and the router joined them through
+# Metal5: the stricter antenna deck read 369.2 on Metal4 on req_bucket[5]
+# of u_bank3 in the top's GDS (runs signoff-09), whose gate saw the
+# parent's Metal4 with no diode below Metal5. The cells are therefore
+# placed and fixed before global placement, one per input port, in the
+# free sites nearest its pin, and joined to the port's net once the repairs
+# that buffer the ports are done.
+proc port_antenna_name {port} {
+  return "port_antenna_[string map {[ _ ] {}} $port]"
+}
+
+# inputs that get a cell: signal ports but the clock
+proc antenna_ports {clocks} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clocks} continue
+    lappend ports $bterm
+  }
+  return $ports
+}
+
+proc place_port_antennas {clocks} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set width [$master getWidth]
+
+  # occupied spans per row, from the fixed cells
+  set rows [$block getRows]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
   set count 0
-  foreach bterm [$block getBTerms] {
+  set far 0
+  foreach bterm [antenna_ports $clocks] {
+    set name [port_antenna_name [$bterm getName]]
+    if {[$block findInst $name] ne "NULL"} {
+      error "antenna: two input ports map to the cell $name"
+    }
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best {}
+    foreach row $rows {
+      set box [$row getBBox]
+      if {abs([$box yMin] + [$box dy] / 2 - $py) > 8 * [$box dy]} continue
+      set site [[$row getSite] getWidth]
+      set x0 [$box xMin]
+      set y [$box yMin]
+      set spans [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+      set start [expr {$x0 + (($px - $width / 2 - $x0) / $site) * $site}]
+      for {set step 0} {$step < 120} {incr step} {
+        foreach x [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
+          if {$x < $x0 || $x + $width > [$box xMax]} continue
+          set free 1
+          foreach span $spans {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+              set free 0
+              break
+            }
+          }
+          if {!$free} continue
+          set cost [expr {abs($x + $width / 2 - $px) + abs($y + [$box dy] / 2 - $py)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $x $y [$row getOrient]]
+          }
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "antenna: no free site near the pin of [$bterm getName]"
+    }
+    lassign $best cost x y orient
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    set far [expr {max($far, $cost)}]
+    incr count
+  }
+  puts [format "antenna: %d cells under the input pins, the farthest %.2f um from its pin" \
+    $count [ord::dbu_to_microns $far]]
+  return $count
+}
+
+# joins each input port's cell to the port's net, which the port buffers
+# and repairs have changed since placement
+proc protect_input_ports {clocks} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [antenna_ports $clocks] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach sink [$net getITerms] {
-      if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
-      set diode [odb::dbInst_create $block $master "port_antenna_[incr count]"]
-      set box [$sink getBBox]
-      $diode setLocation [$box xMin] [$box yMin]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $net
+    set diode [$block findInst [port_antenna_name [$bterm getName]]]
+    if {$net eq "NULL" || $diode eq "NULL"} {
+      error "antenna: input port [$bterm getName] has no net or no antenna cell"
+    }
+    [$diode findITerm A] connect $net
+    incr count
+  }
+  foreach inst [$block getInsts] {
+    if {[string match port_antenna_* [$inst getName]] && [[$inst findITerm A] getNet] eq "NULL"} {
+      error "antenna: [$inst getName] is joined to no port"
     }
   }
-  puts "antenna: $count cells beside the gates of the input ports"
+  puts "antenna: $count input ports joined to the cells under their pins"
   return $count
 }
