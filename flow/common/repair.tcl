@@ -267,15 +267,18 @@ proc antenna_cell_count {} {
 
 # Each input port gets an antenna cell under its pin, so that the parent's
 # wire, which reaches the gates only through the pin, meets a diode below
-# or at the pin's layer. The cells were first put beside each port's gates
-# after placement. In the crowded corner under the pins the legalizer moved
-# all 91 of them 30 to 170 um away, and the router joined them through
-# Metal5: the stricter antenna deck read 369.2 on Metal4 on req_bucket[5]
-# of u_bank3 in the top's GDS (runs signoff-09), whose gate saw the
-# parent's Metal4 with no diode below Metal5. The cells are therefore
-# placed and fixed before global placement, one per input port, in the
-# free sites nearest its pin, and joined to the port's net once the repairs
-# that buffer the ports are done.
+# or at the pin's layer. The cells were first put beside each port's gates.
+# In the crowded corner under the pins the legalizer moved all 91 of them
+# 30 to 170 um away, and the router joined them through Metal5: the
+# stricter antenna deck read 369.2 on Metal4 on req_bucket[5] of u_bank3 in
+# the top's GDS (runs signoff-09), whose gate saw the parent's Metal4 with
+# no diode below Metal5. Fixing the cells before global placement moved
+# the whole placement, and global routing then read -0.494 ns of setup
+# against +0.053 ns. So the cells are placed before global routing, one per
+# input port, each at the site within eight rows and 29 um of its pin
+# where distance plus three times the width of placed cells that it covers
+# is least, and fixed there, so that the legalizer moves the covered cells
+# instead.
 proc port_antenna_name {port} {
   return "port_antenna_[string map {[ _ ] {}} $port]"
 }
@@ -295,26 +298,55 @@ proc place_port_antennas {clocks} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set width [$master getWidth]
+  set reach [ord::microns_to_dbu 29.0]
+  set ports [antenna_ports $clocks]
 
-  # occupied spans per row, from the fixed cells
-  set rows [$block getRows]
-  set taken {}
+  # rows near the pins, and the cells on them: fixed ones are never
+  # covered, placed ones are covered at a cost
+  set pins {}
+  foreach bterm $ports {
+    set box [$bterm getBBox]
+    lappend pins [list $bterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set near 0
+    foreach pin $pins {
+      lassign $pin - px py
+      if {abs([$box yMin] + [$box dy] / 2 - $py) <= 8 * [$box dy] && [$box xMin] <= $px + $reach \
+        && [$box xMax] >= $px - $reach} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      lappend rows $row
+    }
+  }
+  set fixed {}
+  set placed {}
   foreach inst [$block getInsts] {
-    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    set span [list [$box xMin] [$box xMax]]
+    if {[$inst isFixed]} {
+      dict lappend fixed [$box yMin] $span
+    } elseif {[$inst isPlaced]} {
+      dict lappend placed [$box yMin] $span
+    }
   }
 
   set count 0
   set far 0
-  foreach bterm [antenna_ports $clocks] {
+  set covered 0
+  foreach pin $pins {
+    lassign $pin bterm px py
     set name [port_antenna_name [$bterm getName]]
     if {[$block findInst $name] ne "NULL"} {
       error "antenna: two input ports map to the cell $name"
     }
-    set pin [$bterm getBBox]
-    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set best {}
     foreach row $rows {
       set box [$row getBBox]
@@ -322,41 +354,64 @@ proc place_port_antennas {clocks} {
       set site [[$row getSite] getWidth]
       set x0 [$box xMin]
       set y [$box yMin]
-      set spans [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+      set hard {}
+      if {[dict exists $fixed $y]} {
+        foreach span [dict get $fixed $y] {
+          if {[lindex $span 1] > $px - $reach - $width && [lindex $span 0] < $px + $reach + $width} {
+            lappend hard $span
+          }
+        }
+      }
+      set soft {}
+      if {[dict exists $placed $y]} {
+        foreach span [dict get $placed $y] {
+          if {[lindex $span 1] > $px - $reach - $width && [lindex $span 0] < $px + $reach + $width} {
+            lappend soft $span
+          }
+        }
+      }
       set start [expr {$x0 + (($px - $width / 2 - $x0) / $site) * $site}]
-      for {set step 0} {$step < 120} {incr step} {
-        foreach x [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
-          if {$x < $x0 || $x + $width > [$box xMax]} continue
-          set free 1
-          foreach span $spans {
-            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-              set free 0
-              break
-            }
+      set steps [expr {$reach / $site}]
+      for {set x [expr {$start - $steps * $site}]} {$x <= $start + $steps * $site} {incr x $site} {
+        if {$x < $x0 || $x + $width > [$box xMax]} continue
+        set free 1
+        foreach span $hard {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set free 0
+            break
           }
-          if {!$free} continue
-          set cost [expr {abs($x + $width / 2 - $px) + abs($y + [$box dy] / 2 - $py)}]
-          if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $x $y [$row getOrient]]
+        }
+        if {!$free} continue
+        set overlap 0
+        foreach span $soft {
+          set lo [expr {max($x, [lindex $span 0])}]
+          set hi [expr {min($x + $width, [lindex $span 1])}]
+          if {$hi > $lo} {
+            incr overlap [expr {$hi - $lo}]
           }
-          break
+        }
+        set distance [expr {abs($x + $width / 2 - $px) + abs($y + [$box dy] / 2 - $py)}]
+        set cost [expr {$distance + 3 * $overlap}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $x $y [$row getOrient] $distance $overlap]
         }
       }
     }
     if {$best eq ""} {
-      error "antenna: no free site near the pin of [$bterm getName]"
+      error "antenna: no free site within reach of the pin of [$bterm getName]"
     }
-    lassign $best cost x y orient
+    lassign $best cost x y orient distance overlap
     set diode [odb::dbInst_create $block $master $name]
     $diode setOrient $orient
     $diode setLocation $x $y
     $diode setPlacementStatus FIRM
-    dict lappend taken $y [list $x [expr {$x + $width}]]
-    set far [expr {max($far, $cost)}]
+    dict lappend fixed $y [list $x [expr {$x + $width}]]
+    set far [expr {max($far, $distance)}]
+    incr covered $overlap
     incr count
   }
-  puts [format "antenna: %d cells under the input pins, the farthest %.2f um from its pin" \
-    $count [ord::dbu_to_microns $far]]
+  puts [format "antenna: %d cells under the input pins, the farthest %.2f um from its pin,\
+    covering %.2f um of placed cells" $count [ord::dbu_to_microns $far] [ord::dbu_to_microns $covered]]
   return $count
 }
 

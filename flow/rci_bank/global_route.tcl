@@ -13,6 +13,7 @@ split_clock_fanout 8
 # nets that the repairs since placement split across a row
 buffer_crossing_nets
 source $::env(RCI_FLOW)/common/repair.tcl
+place_port_antennas {clk}
 protect_input_ports {clk}
 global_connect
 detailed_placement
