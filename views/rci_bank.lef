@@ -1493,17 +1493,17 @@ MACRO rci_bank
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  0.815 0 1239.985 1001.7 ;
+     RECT  0.335 0 1239.025 1001.7 ;
     LAYER Metal2 ;
-     RECT  0.815 0 1239.985 1001.7 ;
+     RECT  0.335 0 1239.025 1001.7 ;
     LAYER Metal3 ;
-     RECT  0.815 0 1239.985 1001.7 ;
+     RECT  0.335 0 1239.025 1001.7 ;
     LAYER Metal4 ;
-     RECT  0.815 0 1239.985 1001.7 ;
+     RECT  0.335 0 1239.025 1001.7 ;
     LAYER Metal5 ;
-     RECT  0.815 0 1239.985 1001.7 ;
+     RECT  0.335 0 1239.025 1001.7 ;
     LAYER TopMetal1 ;
-     RECT  0.815 0 1239.985 1001.7 ;
+     RECT  0.335 0 1239.025 1001.7 ;
   END
 END rci_bank
 END LIBRARY
