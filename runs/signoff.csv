@@ -4,18 +4,18 @@ rci_bank,bench_latency_bank0_cycles,9
 rci_bank,bench_latency_bank1_cycles,9
 rci_bank,bench_latency_bank2_cycles,9
 rci_bank,bench_latency_bank3_cycles,9
-rci_bank,cell_area_um2,382205
+rci_bank,cell_area_um2,382388
 rci_bank,core_area_um2,1.22351e+06
 rci_bank,die_area_um2,1.24243e+06
 rci_bank,excepted_endpoints,0
 rci_bank,exceptions,3
-rci_bank,hold_slack_ns,0.05542
+rci_bank,hold_slack_ns,0.059407
 rci_bank,period_ns,8.51
-rci_bank,power_mw,17.6402
-rci_bank,setup_slack_ns,0.130157
+rci_bank,power_mw,17.6538
+rci_bank,setup_slack_ns,0.155202
 rci_bank,synth_cells,14615
 rci_bank,timed_endpoints,23369
-rci_bank,wire_length_um,1.67631e+06
+rci_bank,wire_length_um,1.6804e+06
 rci_top,bench_host_rate_pct,99.9
 rci_top,bench_latency_bank0_cycles,9
 rci_top,bench_latency_bank1_cycles,9
