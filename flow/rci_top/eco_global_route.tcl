@@ -37,4 +37,9 @@ proc eco_global_route_started {} {
     $load connect $net
   }
   puts "eco: eco_rst_delay (sg13g2_dlygate4sd3_1) before the reset pins of u_reset_sync, from [$source getName]"
+
+  # the new net needs a global route before the step's estimates, so the
+  # incremental routing is closed over the edit and opened again
+  global_route -end_incremental
+  global_route -start_incremental
 }
