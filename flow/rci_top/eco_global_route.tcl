@@ -4,42 +4,40 @@
 # sign-off read removal at the two stages of u_reset_sync missing by
 # 0.200 ns at slow, 0.126 ns at typical and 0.087 ns at fast (shift, rst_n
 # at its minimum input delay), while the step's shift hold read +0.050 ns.
-# The stages' reset pins therefore get a delay cell of their own, placed
-# beside the first stage and legalized with the step's other new cells.
-# sg13g2_dlygate4sd3_1 adds about 0.54 ns at slow and 0.24 ns at fast
-# (Liberty, smallest load). rst_n asserts the reset asynchronously and the
-# func SDC bounds it only by 8.51 ns, so the delay costs no other check.
-proc eco_global_route_started {} {
+# The stages' reset pins therefore get a delay cell of their own beside the
+# first stage, inserted where the step buffers macro outputs, once the
+# detailed placer is set up and the incremental global router follows
+# each edit. sg13g2_dlygate4sd3_1 adds about 0.54 ns at slow and 0.24 ns
+# at fast (Liberty, smallest load). rst_n asserts the reset asynchronously
+# and the func SDC bounds it only by 8.51 ns, so the delay costs no other
+# check.
+proc eco_delay_reset_sync {} {
   set block [ord::get_db_block]
-  set loads {}
+  set pins {}
+  set first ""
   foreach stage {0 1} {
     set inst [$block findInst "u_reset_sync.stages\\\[$stage\\\]\$_DFF_PN0_"]
     if {$inst eq "NULL"} {
       error "eco: no reset synchronizer stage $stage"
     }
-    lappend loads [$inst findITerm RESET_B]
-  }
-  set source [[lindex $loads 0] getNet]
-  foreach load $loads {
-    if {[$load getNet] ne $source} {
-      error "eco: the reset synchronizer's stages are not on one net"
+    if {$first eq ""} {
+      set first $inst
     }
+    lappend pins [sta::find_pin "[$inst getName]/RESET_B"]
   }
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] eco_rst_delay]
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  [$delay findITerm A] connect $source
-  set net [odb::dbNet_create $block eco_rst_delayed]
-  [$delay findITerm X] connect $net
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$first getLocation] x y
+  insert_buffer -load_pins $pins -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name eco_rst_delay \
+    -net_name eco_rst_delayed -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set delay [$block findInst eco_rst_delay]
+  if {$delay eq "NULL" || [[[$first findITerm RESET_B] getNet] getName] ne [[[$delay findITerm X] getNet] getName]} {
+    error "eco: the delay cell does not drive the reset synchronizer"
   }
-  puts "eco: eco_rst_delay (sg13g2_dlygate4sd3_1) before the reset pins of u_reset_sync, from [$source getName]"
+  puts "eco: eco_rst_delay (sg13g2_dlygate4sd3_1) before the reset pins of u_reset_sync"
+}
 
-  # the new net needs a global route before the step's estimates, so the
-  # incremental routing is closed over the edit and opened again
-  global_route -end_incremental
-  global_route -start_incremental
+rename eco_buffer_macro_outputs eco_buffer_macro_outputs_level
+proc eco_buffer_macro_outputs {ratio} {
+  eco_buffer_macro_outputs_level $ratio
+  eco_delay_reset_sync
 }
