@@ -27,13 +27,13 @@ proc eco_delay_reset_sync {} {
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [$first getLocation] x y
-  insert_buffer -load_pins $pins -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name eco_rst_delay \
-    -net_name eco_rst_delayed -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set delay [$block findInst eco_rst_delay]
-  if {$delay eq "NULL" || [[[$first findITerm RESET_B] getNet] getName] ne [[[$delay findITerm X] getNet] getName]} {
-    error "eco: the delay cell does not drive the reset synchronizer"
+  set delay [sta::sta_to_db_inst [insert_buffer -load_pins $pins -buffer_cell sg13g2_dlygate4sd3_1 \
+    -buffer_name eco_rst_delay -net_name eco_rst_delayed \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]]
+  if {[[[$first findITerm RESET_B] getNet] getName] ne [[[$delay findITerm X] getNet] getName]} {
+    error "eco: the delay cell [$delay getName] does not drive the reset synchronizer"
   }
-  puts "eco: eco_rst_delay (sg13g2_dlygate4sd3_1) before the reset pins of u_reset_sync"
+  puts "eco: [$delay getName] (sg13g2_dlygate4sd3_1) before the reset pins of u_reset_sync"
 }
 
 rename eco_buffer_macro_outputs eco_buffer_macro_outputs_level
