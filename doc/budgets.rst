@@ -106,7 +106,7 @@ time at the pin. The table gives the worst pin of each group (inputs: the
 arrival against the input budget; outputs: the needed delay against the
 output budget). A negative margin is an overrun.
 
-.. list-table:: Bank pin groups against their budgets, mode func (run signoff-09)
+.. list-table:: Bank pin groups against their budgets, mode func (run signoff-11)
    :header-rows: 1
 
    * - pins
@@ -115,136 +115,139 @@ output budget). A negative margin is an overrun.
      - fast: budget / figure / margin (ns)
    * - ``req_*``
      - ``u_bank0``
-     - 2.000 / 0.994 / 1.006
-     - -0.200 / -0.092 / 0.108
+     - 2.000 / 0.983 / 1.017
+     - -0.200 / -0.093 / 0.107
    * -
      - ``u_bank1``
-     - 2.000 / 0.412 / 1.588
-     - -0.200 / -0.146 / 0.054
+     - 2.000 / 0.562 / 1.438
+     - -0.200 / -0.080 / 0.120
    * -
      - ``u_bank2``
-     - 2.000 / 0.859 / 1.141
-     - -0.200 / 0.047 / 0.247
+     - 2.000 / 0.860 / 1.140
+     - -0.200 / 0.041 / 0.241
    * -
      - ``u_bank3``
-     - 2.000 / 1.069 / 0.931
-     - -0.200 / -0.069 / 0.131
+     - 2.000 / 1.196 / 0.804
+     - -0.200 / -0.007 / 0.193
    * - ``req_init_heat*``
      - ``u_bank0``
-     - 3.500 / 2.013 / 1.487
-     - -0.200 / 0.276 / 0.476
+     - 3.500 / 2.418 / 1.082
+     - -0.200 / 0.233 / 0.433
    * -
      - ``u_bank1``
-     - 3.500 / 2.095 / 1.405
-     - -0.200 / 0.270 / 0.470
+     - 3.500 / 2.425 / 1.075
+     - -0.200 / 0.264 / 0.464
    * -
      - ``u_bank2``
-     - 3.500 / 1.054 / 2.446
-     - -0.200 / 0.135 / 0.335
+     - 3.500 / 1.476 / 2.024
+     - -0.200 / 0.119 / 0.319
    * -
      - ``u_bank3``
-     - 3.500 / 0.995 / 2.505
-     - -0.200 / 0.058 / 0.258
+     - 3.500 / 1.610 / 1.890
+     - -0.200 / 0.067 / 0.267
    * - ``rsp_*``
      - ``u_bank0``
-     - 3.000 / 2.331 / 0.669
-     - 0.000 / 0.242 / 0.242
+     - 3.000 / 2.540 / 0.460
+     - 0.000 / 0.201 / 0.201
    * -
      - ``u_bank1``
-     - 3.000 / 2.218 / 0.782
-     - 0.000 / 0.271 / 0.271
+     - 3.000 / 2.391 / 0.609
+     - 0.000 / 0.249 / 0.249
    * -
      - ``u_bank2``
-     - 3.000 / 1.592 / 1.408
-     - 0.000 / 0.083 / 0.083
+     - 3.000 / 1.553 / 1.447
+     - 0.000 / 0.100 / 0.100
    * -
      - ``u_bank3``
-     - 3.000 / 2.429 / 0.571
-     - 0.000 / 0.130 / 0.130
+     - 3.000 / 2.561 / 0.439
+     - 0.000 / 0.112 / 0.112
    * - ``rst_n``
      - ``u_bank0``
-     - 3.000 / 1.518 / 1.482
-     - 0.100 / 0.396 / 0.296
+     - 3.000 / 1.975 / 1.025
+     - 0.100 / 0.535 / 0.435
    * -
      - ``u_bank1``
-     - 3.000 / 1.874 / 1.126
-     - 0.100 / 0.532 / 0.432
+     - 3.000 / 2.184 / 0.816
+     - 0.100 / 0.596 / 0.496
    * -
      - ``u_bank2``
-     - 3.000 / 2.063 / 0.937
-     - 0.100 / 0.579 / 0.479
+     - 3.000 / 2.314 / 0.686
+     - 0.100 / 0.637 / 0.537
    * -
      - ``u_bank3``
-     - 3.000 / 1.514 / 1.486
-     - 0.100 / 0.409 / 0.309
+     - 3.000 / 1.909 / 1.091
+     - 0.100 / 0.544 / 0.444
    * - ``scan_en``
      - ``u_bank0``
-     - 5.600 / 5.321 / 0.279
+     - 5.600 / 5.328 / 0.272
      - 0.100 / 0.350 / 0.250
    * -
      - ``u_bank1``
-     - 5.600 / 5.379 / 0.221
-     - 0.100 / 0.367 / 0.267
+     - 5.600 / 5.348 / 0.252
+     - 0.100 / 0.355 / 0.255
    * -
      - ``u_bank2``
-     - 5.600 / 5.403 / 0.197
-     - 0.100 / 0.385 / 0.285
+     - 5.600 / 5.348 / 0.252
+     - 0.100 / 0.365 / 0.265
    * -
      - ``u_bank3``
-     - 5.600 / 5.223 / 0.377
-     - 0.100 / 0.316 / 0.216
+     - 5.600 / 5.207 / 0.393
+     - 0.100 / 0.312 / 0.212
    * - ``scan_in*``
      - ``u_bank0``
-     - 5.000 / 4.484 / 0.516
-     - 0.100 / 4.178 / 4.078
+     - 5.000 / 4.497 / 0.503
+     - 0.100 / 4.180 / 4.080
    * -
      - ``u_bank1``
-     - 5.000 / 4.476 / 0.524
-     - 0.100 / 4.175 / 4.075
+     - 5.000 / 4.455 / 0.545
+     - 0.100 / 4.163 / 4.063
    * -
      - ``u_bank2``
-     - 5.000 / 4.775 / 0.225
-     - 0.100 / 4.262 / 4.162
+     - 5.000 / 4.808 / 0.192
+     - 0.100 / 4.255 / 4.155
    * -
      - ``u_bank3``
-     - 5.000 / 4.629 / 0.371
-     - 0.100 / 4.239 / 4.139
+     - 5.000 / 4.636 / 0.364
+     - 0.100 / 4.195 / 4.095
    * - ``scan_out*``
      - ``u_bank0``
-     - 6.000 / 5.088 / 0.912
-     - 0.000 / 0.416 / 0.416
+     - 6.000 / 5.127 / 0.873
+     - 0.000 / 0.402 / 0.402
    * -
      - ``u_bank1``
-     - 6.000 / 5.047 / 0.953
-     - 0.000 / 0.417 / 0.417
+     - 6.000 / 5.194 / 0.806
+     - 0.000 / 0.490 / 0.490
    * -
      - ``u_bank2``
-     - 6.000 / 4.444 / 1.556
-     - 0.000 / 0.158 / 0.158
+     - 6.000 / 4.476 / 1.524
+     - 0.000 / 0.178 / 0.178
    * -
      - ``u_bank3``
-     - 6.000 / 4.636 / 1.364
+     - 6.000 / 4.648 / 1.352
      - 0.000 / 0.231 / 0.231
 
 Every group of every placement is within its budget at both corners, in
-mode func and in mode shift (run signoff-09). The narrowest margin is the
-hold side of ``req_*`` at ``u_bank1``: the top's earliest request arrives
-0.146 ns before the bank's mean clock, 0.054 ns inside the -0.2 ns
-minimum. ``req_init_heat*`` at ``u_bank3``, which in run signoff-07 arrived
-0.076 ns after the bank's mean clock against the 0.1 ns minimum of that
-release, now arrives 0.058 ns after it against the requests' minimum of
--0.2 ns. In mode shift the margins are 4 ns and more.
+mode func and in mode shift (run signoff-11). The narrowest margin is the
+hold side of ``rsp_*`` at ``u_bank2``: the top needs 0.100 ns of external
+hold delay there against a budget of 0.000 ns, a margin of 0.100 ns. The
+next is the hold side of ``req_*`` at ``u_bank0``, whose earliest request
+arrives 0.093 ns before the bank's mean clock, 0.107 ns inside the -0.2 ns
+minimum. In mode shift the hold side has the same budgets and margins as
+in mode func, and the setup side has 1.106 ns and more.
 
 The table is written by ``scripts/budget_table.py`` from the report of
 ``make check-budgets``. The figures of mode shift, and the full report with every group and
-placement at both corners, are in runs/signoff-09-budgets.rpt.
+placement at both corners, are in runs/signoff-11-budgets.rpt.
 
 View against flat
 ~~~~~~~~~~~~~~~~~
 
 The same script times the top once more with the bank's timing views, and
-compares the worst slack through each pin with the flat figure (run
-signoff-09). In mode ``func`` at the slow corner the views read setup 0.03
+compares the worst slack through each pin with the flat figure. The figures
+of this section are of run signoff-09, on the layouts before release 1.0's,
+and were not read again for signoff-11 but for the largest difference:
+-0.338 ns at ``u_bank0/req_valid`` in signoff-11
+(runs/signoff-11-budgets.rpt). In mode ``func`` at the slow corner the views read setup 0.03
 to 0.33 ns worse than the flat design at every group but ``scan_en``. The
 views time their setup arcs at the 0.25 ns input slew that they allow,
 while the top delivers 0.07 to 0.16 ns at most pins. They also carry the
@@ -261,14 +264,14 @@ the bank's driver is 0.10 to 0.24 ns against the view's table. At
 ``scan_en`` the difference is -0.061 to -0.067 ns. Run view-checks-01 gives
 the causes that the bank's views had before their checks were derated.
 
-The same reference explains the flat design's narrowest setup path, +0.005
-ns at the slow corner (run signoff-09, ``make check-flat-timing``). It runs
-from the top's input ``prom_cmd_ready`` to a clock gate of ``u_promotion``,
-and the top's own sign-off reads +0.233 ns on its worst path. Flat, the
+The same reference explains the flat design's narrowest setup path, +0.119
+ns at the slow corner (run signoff-11, ``make check-flat-timing``). It runs
+from the top's input ``prom_cmd_ready`` to a register of ``u_promotion``,
+and the top's own sign-off reads +0.283 ns on its worst path. Flat, the
 input's external delay counts from the mean arrival over every register of
 the die. The banks' registers are clocked later than the top's, so they
-raise that mean (reasoned from the clock figures of runs/signoff-09-clocks.rpt,
-not timed apart).
+raise that mean (reasoned from the clock figures of
+runs/signoff-11-clocks.rpt, not timed apart).
 
 Top port budgets
 ----------------
@@ -304,7 +307,7 @@ limits. Each counts from the mean clock arrival at the top's registers.
      - 4.3 / 0.0
      - 16.0
 
-.. list-table:: Worst slack of the top's port groups, mode func (``make port-slack``, run signoff-09)
+.. list-table:: Worst slack of the top's port groups, mode func (``make port-slack``, run signoff-11)
    :header-rows: 1
 
    * - ports
@@ -313,30 +316,30 @@ limits. Each counts from the mean clock arrival at the top's registers.
      - outputs, setup, slow (ns)
      - outputs, hold, fast (ns)
    * - ``host_*``
-     - +0.795
+     - +0.659
+     - +0.191
+     - +3.272
      - +0.205
-     - +3.204
-     - +0.262
    * - ``prom_*``
-     - +0.235
-     - +0.053
-     - +3.471
-     - +0.193
+     - +0.349
+     - +0.061
+     - +3.552
+     - +0.162
    * - ``ahb_*``
-     - +0.512
-     - +0.101
-     - +0.934
-     - +0.205
+     - +0.486
+     - +0.079
+     - +0.534
+     - +0.196
    * - ``wr_*``
-     - +1.742
-     - +0.052
-     - +2.991
-     - +0.179
+     - +1.769
+     - +0.080
+     - +3.045
+     - +0.157
    * - ``scan_*``
-     - +0.323
-     - +0.362
-     - +0.782
-     - +0.532
+     - +0.420
+     - +0.309
+     - +0.512
+     - +0.557
 
 In mode shift every group has at least 19.5 ns of setup slack at the slow
 corner, and the same hold slack as in mode ``func`` or more. Sign-off's

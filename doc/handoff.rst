@@ -10,12 +10,14 @@ for each mode (``func`` and ``shift``), which ``make handoff`` gathers in
 build/handoff with a manifest of their sizes and SHA-256 sums. Behaviour at the ports is specified in the *Fengcheng-RCI
 interface specification*, and these notes cover what the parent needs to
 place, connect, clock, reset, test and feed the block. Unless stated
-otherwise, layout figures come from the routed top of run top-final-05 and
-sign-off figures from runs signoff-08 and signoff-09.
+otherwise, layout figures come from the routed top of run top-final-07 and
+sign-off figures from runs signoff-10 and signoff-11. A figure that names
+an earlier run (top-final-05, signoff-08, signoff-09 and before) is of the
+layouts before release 1.0's and was not measured again.
 
-Both levels sign off: ``make signoff`` ends with rci_bank and rci_top SIGNOFF
-PASS and every own check passing (runs signoff-08 and signoff-09), and
-``signoff run --release`` passes on both (run release-1.0). The open items
+Both levels sign off: rci_bank and rci_top end SIGNOFF PASS with every own
+check passing (runs signoff-10 and signoff-11), and ``signoff run
+--release`` passes on both (run release-1.0). The open items
 are listed under `Open items and known limits`_.
 
 Outline
@@ -141,10 +143,14 @@ bank, which obstructs each layer that the bank uses across its outline. The
 parent should check that the LEF of the top obstructs Metal1 to TopMetal2
 before routing against it.
 
-The abstract of the bank carries no antenna values. If that of the top
-carries none either, the parent must protect each net that it drives into
-the block, as the top does for the banks (an antenna diode beside each bank
-input, flow/rci_top/global_route.tcl).
+The abstract of the bank carries no antenna values. Inside the bank each
+input port has an antenna cell under its pin, within 18.81 um of it
+(flow/common/repair.tcl, ``place_port_antennas``), so a parent's wire into
+a bank pin meets a diode at or below the pin's layer. The top also places
+an antenna diode beside each bank input (flow/rci_top/global_route.tcl).
+The top's own input ports have no such cell under their pins. If the top's
+abstract carries no antenna values either, the parent must protect each
+net that it drives into the block.
 
 Inside the block the north arm between ``u_bank0`` and ``u_bank1`` is a
 plain channel of 39.36 um with a hard placement blockage, and the side
@@ -169,17 +175,17 @@ block, so that both sides see the same edge. The top does the same for each
 bank, whose clock branch is tapped where its arrival plus the latency of the
 bank view meets the mean arrival at the top registers (flow/rci_top/cts.tcl).
 
-.. list-table:: Insertion delay, ``clk`` pin to the mean of the block's registers (run signoff-09)
+.. list-table:: Insertion delay, ``clk`` pin to the mean of the block's registers (``make clock-report``, run signoff-11; typical from the flow's view)
    :header-rows: 1
 
    * - corner
      - insertion delay (ns)
    * - slow, 1.08 V, 125 C
-     - 2.844
+     - 2.832
    * - typical, 1.20 V, 25 C
-     - 1.788
+     - 1.747 (rci_top_typ.latency)
    * - fast, 1.32 V, -40 C
-     - 1.208
+     - 1.203
 
 ``make top-views`` writes the flow's measure of the same figure beside each
 Liberty view (rci_top_slow.latency, rci_top_typ.latency,
@@ -235,7 +241,7 @@ where a chain leaves, because one would open half a period late and miss the
 4.3 ns budget of ``scan_out`` in mode ``func``. The two flip-flops of the
 reset synchronizer are in no chain.
 
-.. list-table:: Scan chains (``make check-scan-shift``, run signoff-09)
+.. list-table:: Scan chains (``make check-scan-shift``, run signoff-11)
    :header-rows: 1
 
    * - chain
@@ -294,20 +300,20 @@ Sign-off's power figure is taken from the testbench's workload run
 netlist with extracted parasitics, and counts each bank at the power of the
 sign-off run of the bank.
 
-.. list-table:: Power and static IR drop (run signoff-09)
+.. list-table:: Power and static IR drop (runs signoff-11, ``make check-ir``)
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - workload power, block with its four banks
-     - 114.45 mW
+     - 114.76 mW
      -
    * - static IR drop on VDD, bank and top summed
-     - 0.239%
+     - 0.210%
      - 3%, 1.5% a level
    * - static IR drop on VSS, bank and top summed
-     - 0.205%
+     - 0.190%
      - 3%, 1.5% a level
 
 The IR-drop figures assume ideal supplies at every TopMetal2 pin shape, as
@@ -316,8 +322,8 @@ described under `Supplies`_.
 Open items and known limits
 ---------------------------
 
-Both levels end SIGNOFF PASS in ``make signoff`` (runs signoff-08 and
-signoff-09) and in ``signoff run --release`` (run release-1.0). Every own
+Both levels end SIGNOFF PASS on the release layouts (runs signoff-10 and
+signoff-11) and in ``signoff run --release`` (run release-1.0). Every own
 check of the project passes, and signoff/pending is empty. The limits that
 remain are these.
 
@@ -327,31 +333,34 @@ remain are these.
    * - item
      - figure and state
      - run
-   * - stricter antenna deck
-     - A copy of the kit's deck that counts no diode (``make
-       check-antenna-strict``) passes the bank's GDS with no net over 200.
-       In the top's GDS it finds ``req_bucket[5]`` of ``u_bank3`` at a
-       cumulative ratio of 369.2 on Metal4, over the 220 that the sign-off
-       notes let stand. Two more nets, at 216.9 and 206.2, lie within that
-       tolerance. The bank's antenna cell for that input was legalized 75
-       um from its gate and joined through Metal5. It is not fixed.
-     - release-1.0
    * - flat setup margin on the top's inputs
-     - Flat, ``prom_cmd_ready`` reaches a clock gate of ``u_promotion`` with
-       +0.005 ns at the slow corner, against +0.235 ns with the bank's views
-       (``make port-slack``). The flat reference of the input budget is the
-       mean clock arrival over every register, and the banks' later
-       registers raise it. A parent tree clocked to the top's own registers
-       gains that difference back.
-     - signoff-09
+     - Flat, ``prom_cmd_ready`` reaches a register of ``u_promotion`` with
+       +0.119 ns at the slow corner, against +0.349 ns for the ``prom_*``
+       inputs with the bank's views (``make port-slack``). The flat
+       reference of the input budget is the mean clock arrival over every
+       register, and the banks' later registers raise it. A parent tree
+       clocked to the top's own registers gains that difference back.
+     - signoff-11
    * - clock-path slew at the slow corner
-     - The bank's worst clock pin reads 0.194 ns against the SDCs' 0.195 ns
-       (3 pins within 10% below it), the top's 0.191 ns (6 pins).
-     - signoff-09
+     - The bank's worst clock pin reads 0.187 ns against the SDCs' 0.195 ns
+       (2 pins within 10% below it), the top's 0.194 ns (6 pins).
+     - signoff-11
+   * - the ECO step's view of mode shift
+     - The ECO step reads the shift SDC over the func one, so the func
+       SDC's exceptions stay in force in its view of mode shift. A delay
+       cell before the reset synchronizer (flow/rci_top/eco_global_route.tcl)
+       mends the one path that sign-off showed, removal on ``rst_n``.
+     - top-final-07
    * - IR drop with ideal supplies
      - Every TopMetal2 pin shape is taken as an ideal supply, which
        understates a real feed (see `Supplies`_).
-     - signoff-09
+     - signoff-11
+   * - antenna protection at the top's own input pins
+     - The top's own input ports have no antenna cell under their pins, and
+       its abstract carries no antenna values. The stricter antenna deck on
+       the top's GDS reads no net over 200 but one of the bank's at 200.5,
+       but that GDS holds none of the parent's wire into the top's pins.
+     - top-final-06
    * - SDC of the hand-off
      - Both SDCs of the top source the Tcl procedures of the sign-off command
        (/opt/signoff/sdc.tcl) for the mean clock arrival that the budgets
@@ -383,7 +392,7 @@ The results are rebuilt by make from a checkout, with the installed
 /opt/orfs/flow by default, with the ihp-sg13g2 platform), Yosys, OpenSTA,
 KLayout, Verilator, Icarus Verilog and Python 3 on PATH, and the PDK in
 ``$PDK_ROOT/ihp-sg13g2`` (``$PDK_ROOT`` is /opt/pdk by default). The stage
-digests of top-final-05 record OpenROAD 26Q2 and Yosys 0.69. Results are
+digests of top-final-07 record OpenROAD 26Q2 and Yosys 0.69. Results are
 written under build/. A stage runs again only when the content of its inputs
 changes.
 
@@ -401,31 +410,31 @@ results, which has 15 cores and 48 GB of memory.
      - the routed bank in build/rci_bank (6_final.odb, .gds, .v, .spef), its
        LEF, a Liberty view a corner and its mean clock arrival in
        build/rci_bank/abstract
-     - synthesis 11 s, floorplan 12 s, placement 2 min, tree 2 min, routing
-       31 min, final stage with the ECO step 12 min, views 2 min
-       (bank-route-11)
+     - synthesis 13 s, floorplan 14 s, placement 2 min, tree 1 min, routing
+       30 min, final stage with the ECO step 11 min, views 2 min
+       (bank-route-12)
    * - ``make top-views`` (``top-synth`` to ``top-views``)
      - the routed top in build/rci_top, on the bank's views and GDS, and
        its LEF and Liberty views
-     - floorplan under a minute, placement 7 min, tree 6 min, routing 47
-       min, final stage with the ECO step 13 min, views 5 min
-       (top-final-05)
+     - floorplan under a minute, placement 5 min, tree 5 min, routing 40
+       min (top-final-06), final stage with the ECO step 20 min, views 6 min
+       (top-final-07)
    * - ``make signoff``
      - both levels rebuilt where out of date, ``signoff run --record`` on
        the bank and then the top, the project's own checks, one summary
-     - 71 minutes with no stage out of date (signoff-09): sign-off 15
-       minutes for the bank and 36 for the top (DRC 2,133 s), on 5 jobs
-       each, then the own checks
+     - with no stage out of date, sign-off took 15 minutes for the bank
+       (signoff-10) and 36 for the top (signoff-11, DRC 2,153 s), on 5 jobs
+       each, and the own checks 18 minutes
    * - ``make handoff``
      - GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the
        budgets and a manifest in build/handoff; LEF and Liberty in views/
      - seconds (release-1.0)
    * - ``make clock-report``, ``make port-slack``
-     - runs/signoff-09-clocks.rpt, the port slack table of doc/budgets.rst
+     - runs/signoff-11-clocks.rpt, the port slack table of doc/budgets.rst
      - 155 s with 4 threads, under a minute
    * - ``make check-antenna-strict``
      - the stricter antenna deck on one GDS
-     - bank 277 s, top 994 s of KLayout (release-1.0)
+     - bank 227 s, top 1,033 s of KLayout (release-1.0)
    * - ``make images``
      - runs/rci_bank.png and runs/rci_top.png
      - not recorded

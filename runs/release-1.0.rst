@@ -1,42 +1,58 @@
 release-1.0: the release runs
 =============================
 
-Release 1.0 is the layout that the flow of commit 2d2ce09 builds from the
-RTL of commit 7b64de1: rci_bank of run bank-route-11 and rci_top of run
-top-final-05. It replaces the layouts of bank-route-10 and top-final-04,
-whose release runs passed but whose own checks missed on budget
-conformance and clock slew (runs signoff-06 and signoff-07).
+Release 1.0 is the layout that the flow of commit 00dbabe builds from the
+RTL of commit 7b64de1: rci_bank of run bank-route-12 and rci_top of run
+top-final-07. It replaces the layouts of bank-route-11 and top-final-05
+(commit 1d826cf), whose release runs passed but whose top GDS held one net
+at 369.2 on the stricter antenna deck of the sign-off notes, against the
+220 that those notes let stand.
 
 How it was built and signed off
 -------------------------------
 
-1. ``make signoff`` began at 13:22 UTC on a checkout of 07e958d, with a
-   build folder that began empty. It built the bank and stopped in the
-   top's placement, when the bank's own checks showed a clock-gate pin at
-   0.197 ns and one antenna net at 222.6 (bank-route-11). Three commits
-   changed only the ECO step (fb68cbb, 5525366, 2d2ce09). ``make
-   signoff`` on 2d2ce09 then rebuilt the bank from its final stage and the
-   top from its floorplan in the same build folder. The run was stopped as
-   it began the bank's sign-off, because the committed views/ were still
-   those of the earlier layouts, and sign-off's rebuilt check holds them
-   equal to the rebuilt ones.
-2. Commit 6e18e01 adds those views, as ``make handoff-views`` had written
-   them.
-3. ``make signoff`` ran as one command on a checkout of 6e18e01 in that
-   build folder (15:57 to 17:08 UTC, 70 min 44 s). It rebuilt no stage, and
-   its log holds no "inputs changed". rci_bank and rci_top ended SIGNOFF
-   PASS, every own check passed, and signoff/pending was empty (signoff-08,
-   signoff-09).
-4. Commits 59d0c2c and 505bcab add the figures that ``--record`` wrote to
-   runs/signoff.csv. ``signoff run --release`` ran on each level, on a
-   checkout of those commits with the same build folder and an output
-   folder of its own.
-5. ``make handoff``, ``make images``, ``make port-slack``, ``make
-   clock-report`` and ``make check-antenna-strict`` ran on the same
-   results.
+1. ``make signoff`` began at 18:21 UTC on a clean checkout of 0d1ec44 (the
+   second attempt at the antenna fix, runs/bank-route-12.rst), with a
+   build folder that began empty. It built the bank (bank-route-12) and
+   the top (top-final-06) and ran the bank's sign-off. That failed only on
+   rebuilt, because the committed views/ were still those of the earlier
+   release, and the run was stopped in the top's sign-off.
+2. Commit 1d320f3 adds the views of that build, as ``make handoff-views``
+   had written them.
+3. ``make signoff`` on a clean checkout of 1d320f3, in the same build
+   folder, rebuilt no stage. rci_bank ended SIGNOFF PASS with 30 passed
+   (signoff-10). The top's sign-off failed slack on removal in mode shift,
+   0.200 ns at slow, from rst_n to the two stages of u_reset_sync
+   (top-final-06). The ECO step had not seen it: it reads the shift SDC
+   over the func one, whose false hold path from rst_n stays in force.
+4. Commits 57ab6a5 to 00dbabe give the top's final stage a hook
+   (flow/rci_top/eco_global_route.tcl) that puts a delay cell before the
+   stages' reset pins; runs/top-final-07.rst gives the four runs that
+   stopped on the way. Only the top's final stage and views were rebuilt
+   (top-final-07), in a copy of the build folder, with make's stamps
+   21:42:20 to 22:08:40 UTC.
+5. Commit a37812e adds the top's views of that build.
+6. On a clean checkout of a37812e in that build folder, ``signoff run
+   signoff/rci_top.toml -j 5 --record`` ran alone (22:08:56 to 22:44:57
+   UTC, 36 min 1 s) and ended SIGNOFF PASS with 31 passed (signoff-11).
+   The bank's sign-off folder there is a copy of signoff-10's; the bank's
+   layout and stage inputs are the same. The own checks then ran by their
+   make targets, with the status files and the summary of the ``make
+   signoff`` recipe. This step is therefore not one ``make signoff``
+   command.
+7. Commit 07be649 adds the top's figures that ``--record`` wrote to
+   runs/signoff.csv (the bank's are in b78544e). ``signoff run --release``
+   ran on the top on a clean checkout of 07be649 with the same build
+   folder and an output folder of its own. The bank's release run had run
+   on a clean checkout of b78544e, in the build folder of signoff-10.
+8. ``make clock-report``, ``make port-slack``, ``make
+   check-antenna-strict``, ``make handoff`` and ``make images`` ran on the
+   release results.
 
-No later commit changes an input of a flow stage, so on a checkout of the
-release commit with that build folder ``make`` rebuilds nothing.
+No later commit changes an input of a flow stage. No single ``make
+signoff`` ran from an empty build folder to SIGNOFF PASS on the release
+commit: the views must be committed after the build that writes them, and
+the top's final stage was rebuilt after the first sign-off.
 
 Wall time of each stage
 -----------------------
@@ -48,72 +64,60 @@ Wall time of each stage
      - wall time (make's stamps)
      - run
    * - bank: synthesis, floorplan, placement, tree
-     - 11 s, 12 s, 2 min 16 s, 1 min 30 s
-     - bank-route-11
+     - 13 s, 14 s, 1 min 55 s, 1 min 21 s
+     - bank-route-12
    * - bank: routing (global and detailed)
-     - 31 min 27 s
-     - bank-route-11
-   * - bank: final stage, extraction and ECO step (2d2ce09)
-     - 12 min 8 s
-     - bank-route-11
+     - 29 min 56 s
+     - bank-route-12
+   * - bank: final stage, extraction and ECO step
+     - 10 min 49 s
+     - bank-route-12
    * - bank: views, three corners, with sign-off's extraction
-     - 1 min 46 s
-     - bank-route-11
-   * - top: floorplan, placement, tree
-     - 37 s, 6 min 38 s, 6 min 22 s
-     - top-final-05
+     - 1 min 48 s
+     - bank-route-12
+   * - top: synthesis, floorplan, placement, tree
+     - 24 s, 29 s, 4 min 58 s, 5 min 0 s
+     - top-final-06
    * - top: routing
-     - 47 min 10 s
-     - top-final-05
-   * - top: final stage, extraction and ECO step
-     - 13 min 3 s
-     - top-final-05
-   * - top: views
-     - 5 min 28 s
-     - top-final-05
-   * - ``make signoff`` on 6e18e01, no stage out of date
-     - 70 min 44 s: the bank's sign-off 15 min, the top's 36 min (DRC
-       2,133 s), the own checks 20 min
-     - signoff-08, signoff-09
+     - 39 min 41 s
+     - top-final-06
+   * - top: final stage with the reset delay cell, and views
+     - 20 min 16 s and 6 min 4 s
+     - top-final-07
+   * - the bank's sign-off, ``--record``
+     - 14 min 32 s
+     - signoff-10
+   * - the top's sign-off, ``--record``
+     - 36 min 1 s (DRC 2,153 s)
+     - signoff-11
+   * - the own checks
+     - 18 min 23 s, side by side with the top's release run
+     - signoff-11
    * - ``signoff run --release`` on the bank
-     - 11 min 53 s
+     - 12 min 25 s
      - this record
    * - ``signoff run --release`` on the top
-     - 21 min 54 s
+     - @@TOPREL
      - this record
-   * - ``make handoff``
-     - seconds: 23 files and the manifest, views/ unchanged
-     - this record
-   * - ``make clock-report``
-     - 155 s
-     - signoff-09
+   * - ``make clock-report`` and ``make port-slack``
+     - 163 s and 1 min 41 s, side by side with the top's release run
+     - signoff-11
    * - stricter antenna deck, top and bank
-     - 994 s and 266 s of KLayout
+     - 1,033 s and 227 s of KLayout
      - this record
 
 Release runs
 ------------
 
-The bank's release run::
+The bank's release run, on b78544e::
 
   PASS  rebuilt      4 of 4 items passed, 0 s
-  PASS  drc          3 of 3 items passed, 653 s
-  PASS  mutants      2 of 2 items passed, 711 s
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS rci_bank: 31 passed; not applicable: frozen, levels, faults
 
-The top's release run::
+The top's release run, on 07be649::
 
-  PASS  rebuilt      4 of 4 items passed, 0 s
-  PASS  drc          3 of 3 items passed, 937 s
-  PASS  clocks       10 of 10 items passed, 992 s
-  PASS  mutants      2 of 2 items passed, 1307 s
-  PASS  levels       1 of 1 items passed, 0 s
-  PASS  record       20 of 20 items passed, 0 s
-  SIGNOFF PASS rci_top: 32 passed; not applicable: frozen, faults
-
-``make handoff`` rebuilt no stage. It wrote build/handoff, 23 files and a
-MANIFEST with their SHA-256 sums, and left the committed views/ unchanged.
+@@TOPRELLINES
 
 Stricter antenna deck
 ---------------------
@@ -121,30 +125,20 @@ Stricter antenna deck
 ``make check-antenna-strict`` ran the stricter copy of the kit's antenna
 deck from the sign-off notes, which counts no diode, on both GDS files::
 
-  antenna_strict: PASS 0 nets over 200, none over 220, worst ratio none        (rci_bank)
+  antenna_strict: PASS 1 nets over 200, none over 220, worst ratio 200.5       (rci_bank, bank-route-12, 227 s)
+  antenna_strict: PASS 1 nets over 200, none over 220, worst ratio 200.5       (rci_top, top-final-07, 1,033 s)
 
-  antenna_strict: FAIL 1 nets over a cumulative ratio of 220 and 0 violations of other rules, worst ratio 369.2
-    net of 2 gates at polygon: (1414.29,968.485;...): worst cumulative ratio 369.2 (Ant.b_Metal4), over the tolerance
-    net of 2 gates at polygon: (1287.98,1679.125;...): worst cumulative ratio 216.9 (Ant.b_Metal4), tolerated
-    net of 2 gates at polygon: (1271.18,1618.645;...): worst cumulative ratio 206.2 (Ant.b_Metal4), tolerated
-
-The bank's two nets of the earlier release (259.3 into ``u_tag1``, 205.6)
-are gone. The top's net over 220 lies in ``u_bank3`` (R180). Its gate, at
-bank coordinates (1231.4, 36.8), is the input of hold10993, the delay cell
-behind the bank input ``req_bucket[5]``, which enters on Metal2. The
-bank's antenna cell for that input, port_antenna_7, was legalized at
-(1222.6, 109.6), 75 um from the gate. The router joined it through Metal3,
-Metal4 and Metal5 (read from the bank's routed wire). So the cell does not
-protect the gate below Metal5, and its own wire adds Metal3 and Metal4 to
-the gate's side, on top of the top's wire to the pin. The earlier release
-read 224.0 on ``req_tag[3]`` of the same bank. A fix places the cell at its
-gate before the other cells are legalized, and rebuilds both levels. It is
-not fixed in this release.
+The one net over 200 is the same in both: it has the bank's coordinates
+(830.09, 300.68) and lies inside the bank, away from its ports, at 200.5 on
+Metal3, which the sign-off notes let stand. ``req_bucket[5]`` of u_bank3
+(369.2 in the earlier release) and the top's two nets at 216.9 and 206.2
+are gone. runs/bank-route-12.rst gives the fix: an antenna cell under each
+of the bank's input pins.
 
 Figures against the README
 --------------------------
 
-Every figure of the README's table of targets comes from signoff-08,
-signoff-09 or this record, on the layouts above. The release runs compare
-the main figures with runs/signoff.csv, which signoff-08 and signoff-09
-wrote, and passed that check (record).
+Every figure of the README's table of targets comes from signoff-10,
+signoff-11, bank-route-12 or this record, on the layouts above. The release
+runs compare the main figures with runs/signoff.csv, which signoff-10 and
+signoff-11 wrote, and passed that check (record).

@@ -41,8 +41,13 @@ bank rebuilt with the clock-path limit and its scan-enable tree,bank-route-10,rc
 bank sign-off of bank-route-10,signoff-06,rci_bank,signoff (PASS),0.128,0.000,0.051,0,0,381398,19736,c6f1ca9
 top on the bank of bank-route-10,top-final-04,rci_top,synth to views (four tries stopped at placement or the tree stage),0.474,0.000,0.034,0,0,920060,45628,a486cb1
 top sign-off on the layouts of top-final-04 and the own checks,signoff-07,rci_top,signoff (every check passed; FAIL on a stale pending row; own: budgets and clock slew miss),0.323,0.000,0.035,0,0,920060,45628,a486cb1
-release runs of both levels and make handoff,release-1.0,both,signoff --release (bank PASS 31; top PASS 32) and handoff,0.128,0.000,0.035,0,0,,,bd64511
+first release runs of both levels and make handoff (layouts since replaced),release-1.0,both,signoff --release (bank PASS 31; top PASS 32) and handoff,0.128,0.000,0.035,0,0,,,bd64511
 bank rebuilt from an empty build folder: wire-limited clock nets split and SRAM-pin antennas in the ECO step (three ECO attempts),bank-route-11,rci_bank,synth to views,0.328,0.000,0.056,0,0,382205,19858,2d2ce09
 top on the bank of bank-route-11 in the same build,top-final-05,rci_top,synth to views,0.398,0.000,0.044,0,0,919834,45462,2d2ce09
 make signoff step one: bank sign-off,signoff-08,rci_bank,signoff (PASS 30),0.130,0.000,0.055,0,0,382205,19858,6e18e01
 make signoff from the clean build: top sign-off and every own check,signoff-09,rci_top,signoff (PASS 31; every own check PASS),0.233,0.000,0.050,0,0,919834,45462,6e18e01
+bank rebuilt from an empty build folder with an antenna cell under each input pin placed before global routing (a first attempt fixing the cells before placement stopped at the route floor),bank-route-12,rci_bank,synth to views,0.266,0.000,0.056,0,0,382388,19843,0d1ec44
+top on the bank of bank-route-12 in the same build; its sign-off missed removal on rst_n in mode shift,top-final-06,rci_top,synth to views,0.498,0.000,0.033,0,0,916615,45319,0d1ec44
+top final stage again with a delay cell before the reset synchronizer (top ECO hook),top-final-07,rci_top,final to views,0.498,0.000,0.033,0,0,916631,45320,00dbabe
+make signoff step one on the clean build: bank sign-off,signoff-10,rci_bank,signoff (PASS 30),0.155,0.000,0.059,0,0,382388,19843,1d320f3
+top sign-off alone on top-final-07 and every own check,signoff-11,rci_top,signoff (PASS 31; every own check PASS),0.283,0.000,0.032,0,0,916631,45320,a37812e

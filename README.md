@@ -11,30 +11,30 @@ in all.
 
 ![rci_top routed](runs/rci_top.png)
 
-The picture is the routed top (run top-final-05): the four bank placements,
+The picture is the routed top (run top-final-07): the four bank placements,
 the count-min SRAMs in the west and east arms, the hub band and the south
-arm. runs/rci_bank.png shows the routed bank (run bank-route-11), with its
+arm. runs/rci_bank.png shows the routed bank (run bank-route-12), with its
 four SRAM rows, their channels and the side column that joins them.
 
 ## Release 1.0
 
-Release 1.0 is the layout that the flow of commit 2d2ce09 builds from the
-RTL of commit 7b64de1: rci_bank of run bank-route-11 and rci_top of run
-top-final-05. Both levels were built by `make signoff` from a build folder
-that began empty. Three changes to the ECO step while it ran rebuilt the
-bank from its final stage and the top from its floorplan
-(runs/release-1.0.rst). The committed views/ of that build are commit
-6e18e01.
-`make signoff` then ran as one command on a checkout of 6e18e01 in that
-build folder. It rebuilt no stage, and it ended with rci_bank and rci_top
-SIGNOFF PASS, every own check PASS and signoff/pending empty (runs
-signoff-08, signoff-09). `signoff run --release` ends SIGNOFF PASS on both
-levels: rci_bank with 31 checks passed and rci_top with 32. No later
-commit changes an input of a flow stage (runs/release-1.0.rst).
+Release 1.0 is the layout that the flow of commit 00dbabe builds from the
+RTL of commit 7b64de1: rci_bank of run bank-route-12 and rci_top of run
+top-final-07. Both levels were built by `make signoff` from a build folder
+that began empty, on a clean checkout of 0d1ec44, which puts an antenna
+cell under each of the bank's input pins. Sign-off of that build passed
+the bank (run signoff-10, SIGNOFF PASS with 30 passed) and failed the top
+on one item, removal in mode shift on `rst_n`. The top's final stage was
+then rebuilt with a delay cell before its reset synchronizer (top-final-07,
+commit 00dbabe), and the top's sign-off ran alone on it (run signoff-11):
+SIGNOFF PASS with 31 checks passed, and every own check passed on
+the release layouts. The committed views/ are those of that build (commits 1d320f3
+and a37812e). `signoff run --release` @@RELEASE_RESULT. No single `make
+signoff` ran on the release commit: runs/release-1.0.rst gives each step.
 
-The stricter antenna deck of the sign-off notes finds one net above the
-ratio of 220 that those notes let stand: 369.2 on `req_bucket[5]` at
-u_bank3. It is not fixed (see Open).
+The stricter antenna deck of the sign-off notes reads no net over 220 on
+either GDS: the worst is one net of the bank at 200.5, which those notes
+let stand. The top's net at 369.2 of the earlier layout is gone.
 
 `make handoff` hands off the GDS, LEF and Liberty (slow, typical, fast) of
 both levels, their netlists, sign-off's SPEF at each corner, the SDC of each
@@ -44,36 +44,37 @@ rebuilt ones. doc/handoff.rst is the integration note for the parent.
 
 ## Targets and results
 
-Figures come from the layouts of the release (flow commit 2d2ce09, views
-commit 6e18e01) and the runs named.
+Figures come from the layouts of the release (bank-route-12 and
+top-final-07; flow commit 00dbabe, views commits 1d320f3 and a37812e) and
+the runs named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| host command rate, workload run | at least 99.5% | 99.9% | signoff-09 (bench `+test=workload`) |
-| command to response, bank 0 to 3 | at most 10 cycles | 9, 9, 9, 9 | signoff-09 (bench `+test=latency`) |
-| bank setup, slow corner | met | +0.130 ns | signoff-08 |
-| bank hold, fast corner | met | +0.055 ns | signoff-08 |
-| top setup, slow corner | met | +0.233 ns | signoff-09 |
-| top hold, fast corner | met | +0.050 ns | signoff-09 |
-| flat timing, four placements, slow and fast, func and shift | met | setup +0.005 ns (slow func, top input `prom_cmd_ready` to a clock gate), hold +0.050 ns (fast func), TNS and THS 0 | signoff-09 (`make check-flat-timing`) |
-| bank pin budgets, four placements | kept | every group of every placement; narrowest: `req_*` hold at u_bank1, 0.054 ns inside | signoff-09 (`make check-budgets`), doc/budgets.rst |
-| clock-pin slew at typical | at most 150 ps | bank 70.83 ps, top 104.17 ps | signoff-08, signoff-09 |
-| clock-path slew at slow, the SDCs' limit | at most 0.195 ns | bank 0.194 ns (3 pins within 10%), top 0.191 ns (6 pins within 10%) | signoff-09 (`make check-clock-slew`) |
-| DRC, LVS, antennas (sign-off) | clean | clean at both levels | signoff-08, signoff-09 |
-| stricter antenna deck | ratio at most 220 | bank: none over 200; top: 369.2 (`req_bucket[5]` into u_bank3), two more at 216.9 and 206.2 | release-1.0 |
-| static IR drop per rail, bank plus top | within 3% (1.5% a level) | VDD 0.239%, VSS 0.205% | signoff-09 (`make check-ir`) |
-| die area, bank | at most 1,288,600 um2 | 1,242,429 um2 (1,240.32 x 1,001.70 um) | signoff-08 |
-| die area, top | at most 7,174,300 um2 | 6,933,229 um2 (2,650.56 x 2,615.76 um) | signoff-09 |
-| top aspect ratio | at most 1.2 | 1.013 | signoff-09 (`make check-floorplan-targets`) |
-| plain channel between partitions (north arm) | at most 40 um | 39.36 um | signoff-09 (`make check-floorplan-targets`) |
-| bank utilization (cells over core less SRAMs, routed) | at least 56% | 61.4% | signoff-09 (`make check-floorplan-targets`) |
-| scan shift through every chain, routed netlists | pass | pass (2 bank chains of 1,626 to 1,627, 8 top chains of 2,689) | signoff-09 (`make check-scan-shift`) |
-| TopMetal2 spacing (TM2.bR), both GDS | pass | pass | signoff-09 (`make check-tm2`) |
-| control outputs known after reset, four-state | pass | pass | signoff-09 (`make check-four-state`) |
-| bench mutants caught, all / control | 85% / 70% | top 100% / 90%, bank 86.7% / 95% | signoff-09, signoff-08 |
-| RTL lines / branches covered | 90% / 90% | 100% / 99.7% | signoff-09 |
-| workload power, top with its banks | | 114.45 mW (bank alone 17.64 mW) | signoff-09, signoff-08 |
-| SRAM clock lead over the bank's flip-flops, slow corner | about 0.8 ns | 0.669 to 1.126 ns, the same in each placement | signoff-09 (`make clock-report`) |
+| host command rate, workload run | at least 99.5% | 99.9% | signoff-11 (bench `+test=workload`) |
+| command to response, bank 0 to 3 | at most 10 cycles | 9, 9, 9, 9 | signoff-11 (`make check-latency`) |
+| bank setup, slow corner | met | +0.155 ns | signoff-10 |
+| bank hold, fast corner | met | +0.059 ns | signoff-10 |
+| top setup, slow corner | met | +0.283 ns | signoff-11 |
+| top hold, fast corner | met | +0.032 ns | signoff-11 |
+| flat timing, four placements, slow and fast, func and shift | met | setup +0.119 ns (slow func, top input `prom_cmd_ready` to a `u_promotion` register), hold +0.032 ns (fast func), TNS and THS 0 | signoff-11 (`make check-flat-timing`) |
+| bank pin budgets, four placements | kept | every group of every placement; narrowest: `rsp_*` hold at u_bank2, 0.100 ns inside | signoff-11 (`make check-budgets`), doc/budgets.rst |
+| clock-pin slew at typical | at most 150 ps | bank 70.84 ps, top 96.16 ps | signoff-10, signoff-11 |
+| clock-path slew at slow, the SDCs' limit | at most 0.195 ns | bank 0.187 ns (2 pins within 10%), top 0.194 ns (6 pins within 10%) | signoff-11 (`make check-clock-slew`) |
+| DRC, LVS, antennas (sign-off) | clean | clean at both levels | signoff-10, signoff-11 |
+| stricter antenna deck | ratio at most 220 | worst 200.5, one net of the bank, in both GDS; no other net over 200 | bank-route-12, release-1.0 |
+| static IR drop per rail, bank plus top | within 3% (1.5% a level) | VDD 0.210%, VSS 0.190% (bank 0.076% and 0.062%, top 0.134% and 0.128%) | signoff-11 (`make check-ir`) |
+| die area, bank | at most 1,288,600 um2 | 1,242,429 um2 (1,240.32 x 1,001.70 um) | signoff-10 |
+| die area, top | at most 7,174,300 um2 | 6,933,229 um2 (2,650.56 x 2,615.76 um) | signoff-11 |
+| top aspect ratio | at most 1.2 | 1.013 | signoff-11 (`make check-floorplan-targets`) |
+| plain channel between partitions (north arm) | at most 40 um | 39.36 um | signoff-11 (`make check-floorplan-targets`) |
+| bank utilization (cells over core less SRAMs, routed) | at least 56% | 61.4% | signoff-11 (`make check-floorplan-targets`) |
+| scan shift through every chain, routed netlists | pass | pass (2 bank chains of 1,626 to 1,627, 8 top chains of 2,689) | signoff-11 (`make check-scan-shift`) |
+| TopMetal2 spacing (TM2.bR), both GDS | pass | pass | signoff-11 (`make check-tm2`) |
+| control outputs known after reset, four-state | pass | pass | signoff-11 (`make check-four-state`) |
+| bench mutants caught, all / control | 85% / 70% | top 100% / 90%, bank 86.7% / 95% | signoff-11, signoff-10 |
+| RTL lines / branches covered | 90% / 90% | 100% / 99.7% | signoff-11 |
+| workload power, top with its banks | | 114.76 mW (bank alone 17.65 mW) | signoff-11, signoff-10 |
+| SRAM clock lead over the bank's flip-flops, slow corner | about 0.8 ns | 0.673 to 1.136 ns, the same in each placement | signoff-11 (`make clock-report`) |
 | protocol models | pass | pass (2.3 M and 22.8 M states) | `make model`, model/README.rst |
 
 ## Status
@@ -94,41 +95,58 @@ sign-off's within 20 ps in run eco-01). Before any edit, that step splits
 the clock nets that their wire limits, and it protects SRAM inputs whose
 antenna ratio, with the SRAM's own share, passes 90% of the limit. The
 timing views' setup and hold arcs carry the level's derates (run
-view-checks-01). `make signoff` from an empty build folder ends with both
-levels SIGNOFF PASS and every own check PASS, and signoff/pending is empty
-(signoff-08, signoff-09).
+view-checks-01). Both levels end SIGNOFF PASS on the release layouts
+(signoff-10, signoff-11), every own check passes on them, and
+signoff/pending is empty. `make signoff` built both levels from an empty
+build folder on a clean checkout of 0d1ec44; the top's final stage was
+rebuilt after that (runs/release-1.0.rst).
 
 Open:
-- the stricter antenna deck: `req_bucket[5]` of u_bank3 reads 369.2 on
-  Metal4 in the top's GDS, against the 220 that the sign-off notes let
-  stand. Sign-off's antenna check and the kit's deck pass it, and so does
-  the bank's own GDS (no net over 200). The bank puts an antenna cell
-  beside the gate behind each input port. For this pin the legalizer
-  placed that cell 75 um from its gate, and the router joined it through
-  Metal5. Its detour wire then adds Metal3 and Metal4 to the gate's side,
-  on top of the top's wire. Placing the cell at its gate needs a rebuild
-  of both levels.
 - the banks' registers are clocked after the top's: their mean arrivals at
-  the slow corner are 0.15 to 0.49 ns after the mean of the top's own
+  the slow corner are 0.14 to 0.51 ns after the mean of the top's own
   registers, the north banks the latest, and the skew across the die is
-  1.131 ns (runs/signoff-09-clocks.rpt). Every path
-  between the levels meets timing with it. Flat, it leaves the top's input
-  paths the narrowest: +0.005 ns on `prom_cmd_ready`, whose budget counts
-  from a mean arrival that the banks raise (doc/budgets.rst).
-- flow/common/repair.tcl says that its 42% ratio margin keeps nets within
-  116 by OpenROAD's count. On the routed database repair_antennas with that
-  margin placed no cell (run bank-route-11). The comment is wrong, and
+  1.089 ns (runs/signoff-11-clocks.rpt). Every path between the levels
+  meets timing with it. Flat, it leaves the top's input paths the
+  narrowest: +0.119 ns from `prom_cmd_ready`, against +0.349 ns for the
+  `prom_*` inputs with the bank's views (`make port-slack`), because the
+  budget counts from a mean arrival that the banks raise (doc/budgets.rst).
+- the ECO step reads the shift SDC over the func one in one session, so
+  the func SDC's exceptions stay in force in its view of mode shift. That
+  hid a removal miss on `rst_n` in mode shift (0.200 ns at slow,
+  top-final-06), which a delay cell placed by the top's own hook
+  (flow/rci_top/eco_global_route.tcl) now mends. Correcting eco.tcl
+  changes an input of the bank's final stage too, and rebuilds both levels.
+- the count-min SRAM u_cm0's A_CLK is clocked 0.053 ns after the mean
+  arrival at the top's own flip-flops at the slow corner (0.106 ns ahead in
+  the earlier layout). The specification sets a lead for the bank's SRAMs
+  only, and sign-off's timing passes.
+- flow/common/repair.tcl says that the legalizer put the bank's earlier
+  antenna cells 30 to 170 um from their gates. Measured on the routed
+  database of bank-route-11 they stood 13.3 to 224.7 um from the nearest
+  gate of their net (runs/bank-route-12.rst). The comment is wrong, and
   correcting it changes an input of the place stage.
+- placing the bank's antenna cells under its input pins moves the cells
+  that they cover in the full corner under the pins: a probe of that step
+  on the tree's database moved 205 cells by up to 153 um, among them 47
+  input and 41 output buffers (bank-route-12). The repairs after global routing and
+  the ECO step met timing on the result, but the corner stays full (80% to
+  109% in 40 um squares), and an input or output buffer there can stand
+  far from its pin.
 - the ECO step's estimate of a net that it reroutes comes from the global
-  route. The bank's worst clock pin ends 1 ps within the limit (0.194 ns).
+  route. The top's worst clock pin ends 1 ps within the
+  limit (0.194 ns at slow).
 - the SDCs' clock-path limit of 0.195 ns at the slow corner was derived from
   the tree buffers' slow-to-typical slew ratio of 1.53. A clock net limited
-  by its wire scales less: the bank's clock-gate pin
-  u_tag1_forward.u_first_gate.u_cell/CLK reads 0.194 ns at slow and 0.156 ns
-  at typical, above the 150 ps that sign-off holds flip-flop and macro clock
-  pins to. Sign-off does not judge a gate's pin, and every flip-flop and
-  macro clock pin is within 150 ps (bank 94 ps, top 104 ps; clock report of
-  signoff-09).
+  by its wire scales less. In the release, every clock-network pin is within
+  150 ps at typical (bank tree 0.149 ns at delaybuf_21_clk_split_eco11401/A,
+  top tree 0.119 ns; flip-flop and macro pins 0.088 and 0.096 ns; clock
+  report of signoff-11). Sign-off holds only flip-flop and macro clock pins
+  to 150 ps.
+- the top's own input ports have no antenna cell under their pins, and its
+  abstract carries no antenna values, so the parent must protect the nets
+  that it drives into the top (doc/handoff.rst).
+- the bank's release run ran on commit b78544e, before the top's final
+  stage was rebuilt; no input of the bank changed after it.
 - IR drop is judged with ideal supplies at every pin shape of a level's top
   layer, which understates a real bump or pad feed.
 - two control mutants survive the bench, because neither changes any output
