@@ -201,7 +201,7 @@ with clusters of at most 8 sinks. The SRAM clock pins are taken off the
 clock net before it and hang afterwards on a branch of their own, which
 taps the tree net whose arrival puts them about 0.8 ns ahead of the
 flip-flops' mean at the slow corner. The routed bank of the release
-measures 0.669 to 1.126 ns (``make clock-report``, run signoff-09). Clock gates (sg13g2_slgcp_1) stand in
+measures 0.673 to 1.136 ns (``make clock-report``, run signoff-11). Clock gates (sg13g2_slgcp_1) stand in
 the tree, and one root that the builder gave 16 branches is split in two
 before routing to keep the fanout limit of 8. Placement is timed with ideal
 clocks.
@@ -538,21 +538,21 @@ are in the README.
      - setup WNS, slow (ns)
      - hold WNS, fast (ns)
    * - ``rci_bank``
-     - 19,858
-     - 382,205
+     - 19,843
+     - 382,388
      - 61.4%
-     - +0.328
+     - +0.266
      - +0.056
    * - ``rci_top``
-     - 45,462
-     - 919,834
-     - 56.9%
-     - +0.398
-     - +0.044
+     - 45,320
+     - 916,631
+     - 56.7%
+     - +0.498
+     - +0.033
 
-The figures are those of runs bank-route-11 and top-final-05, the layouts
-of release 1.0. The bank's SRAM clock pins run 0.669 to 1.126 ns ahead of
-its flip-flops at the slow corner (run signoff-09). The top's utilization counts its cells
+The figures are those of runs bank-route-12 and top-final-07, the layouts
+of release 1.0. The bank's SRAM clock pins run 0.673 to 1.136 ns ahead of
+its flip-flops at the slow corner (run signoff-11). The top's utilization counts its cells
 over the core less the banks and count-min SRAMs, and has no target.
 ``make images`` draws the
 routed levels into runs/rci_bank.png and runs/rci_top.png.

@@ -105,6 +105,9 @@ Wall time of each stage
    * - stricter antenna deck, top and bank
      - 1,033 s and 227 s of KLayout
      - this record
+   * - ``make handoff`` and ``make images`` on a clean checkout of f2da5e3
+     - 2 s (23 files and the manifest; views/ unchanged) and 6 s
+     - this record
 
 Release runs
 ------------
