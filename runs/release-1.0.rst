@@ -97,7 +97,7 @@ Wall time of each stage
      - 12 min 25 s
      - this record
    * - ``signoff run --release`` on the top
-     - @@TOPREL
+     - 21 min 46 s
      - this record
    * - ``make clock-report`` and ``make port-slack``
      - 163 s and 1 min 41 s, side by side with the top's release run
@@ -120,7 +120,7 @@ The bank's release run, on b78544e::
 
 The top's release run, on 07be649::
 
-@@TOPRELLINES
+21 min 46 sLINES
 
 Stricter antenna deck
 ---------------------

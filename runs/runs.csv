@@ -51,3 +51,4 @@ top on the bank of bank-route-12 in the same build; its sign-off missed removal 
 top final stage again with a delay cell before the reset synchronizer (top ECO hook),top-final-07,rci_top,final to views,0.498,0.000,0.033,0,0,916631,45320,00dbabe
 make signoff step one on the clean build: bank sign-off,signoff-10,rci_bank,signoff (PASS 30),0.155,0.000,0.059,0,0,382388,19843,1d320f3
 top sign-off alone on top-final-07 and every own check,signoff-11,rci_top,signoff (PASS 31; every own check PASS),0.283,0.000,0.032,0,0,916631,45320,a37812e
+release runs of both levels on bank-route-12 (b78544e) and top-final-07 (07be649) and make handoff,release-1.0,both,signoff --release (bank PASS 31; top PASS 32) and handoff,0.155,0.000,0.032,0,0,,,07be649

@@ -29,7 +29,9 @@ then rebuilt with a delay cell before its reset synchronizer (top-final-07,
 commit 00dbabe), and the top's sign-off ran alone on it (run signoff-11):
 SIGNOFF PASS with 31 checks passed, and every own check passed on
 the release layouts. The committed views/ are those of that build (commits 1d320f3
-and a37812e). `signoff run --release` @@RELEASE_RESULT. No single `make
+and a37812e). `signoff run --release` ends SIGNOFF PASS on both
+levels: rci_bank with 31 checks passed (on b78544e, whose bank is the
+release's) and rci_top with 32 (on 07be649). No single `make
 signoff` ran on the release commit: runs/release-1.0.rst gives each step.
 
 The stricter antenna deck of the sign-off notes reads no net over 220 on
