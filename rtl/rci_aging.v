@@ -11,9 +11,10 @@ module rci_aging (
 
     reg [15:0] elapsed;
 
-    // interval timer, stopped while aging is off
+    // interval timer, stopped while aging is off. A count already past a
+    // newly written, shorter interval is due at once.
     wire running = age_en & (age_interval != 16'd0);
-    wire due = running & (elapsed == age_interval - 16'd1);
+    wire due = running & (elapsed >= age_interval - 16'd1);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -85,6 +85,8 @@ module rci_crossbar #(
     wire [3:0] admit_reserve;
     wire [3:0] host_credit_request;
     wire [3:0] host_credit;
+    wire [3:0] host_wait;
+    wire [3:0] bank_credit_pending;
     wire [3:0] bank_credit_return;
 
     // admission slot
@@ -140,6 +142,11 @@ module rci_crossbar #(
     assign host_credit[2] = more_than[claimed2];
     assign host_credit[3] = more_than[claimed3];
 
+    // a host insert left without a credit waits while a credit is in flight
+    // or was claimed ahead of it in this cycle, since that insert's outcome
+    // may give it back; it is refused only when none is free or in flight.
+    assign host_wait = host_credit_request & ~host_credit & {4{(|bank_credit_pending) | more_than[0]}};
+
     wire [3:0] host_reserved = host_credit_request & host_credit;
     wire [2:0] reserved_total = {2'd0, admit_takes} + {2'd0, host_reserved[0]} + {2'd0, host_reserved[1]} + {2'd0, host_reserved[2]} + {2'd0, host_reserved[3]};
     wire [2:0] returned_total = {2'd0, credit_return} + {2'd0, bank_credit_return[0]} + {2'd0, bank_credit_return[1]} + {2'd0, bank_credit_return[2]} + {2'd0, bank_credit_return[3]};
@@ -188,7 +195,9 @@ module rci_crossbar #(
                 .age_grant           (age_grant[n]),
                 .host_credit_request (host_credit_request[n]),
                 .host_credit         (host_credit[n]),
+                .host_wait           (host_wait[n]),
                 .credit_return       (bank_credit_return[n]),
+                .credit_pending      (bank_credit_pending[n]),
                 .untracked_any       (untracked_any[n]),
                 .req_valid           (req_valid[n]),
                 .req_op              (req_op[3*n +: 3]),

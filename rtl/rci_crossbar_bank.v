@@ -38,7 +38,9 @@ module rci_crossbar_bank #(
 
     output wire         host_credit_request,
     input  wire         host_credit,
+    input  wire         host_wait,
     output wire         credit_return,
+    output wire         credit_pending,
     output reg          untracked_any,
 
     output reg          req_valid,
@@ -98,6 +100,8 @@ module rci_crossbar_bank #(
     reg [8:0]            table_bucket0;
     reg [8:0]            table_bucket1;
     reg [5:0]            reserved_history;
+    reg [5:0]            take_history;
+    reg [5:0]            free_history;
     reg [TABLE_BITS-1:0] table_used;
     reg                  table_taken;
     reg [255:0]          untracked;
@@ -172,6 +176,12 @@ module rci_crossbar_bank #(
     wire host_behind = (|host_event_match) | (spill_here & (spill_bucket == host_bucket));
     wire admit_behind = (|admit_event_match) | (spill_here & (spill_bucket == admit_bucket));
 
+    // table_held counts every entry taken, an insert's from its grant until
+    // its response, and every entry not yet given back.
+    wire [TABLE_BITS-1:0] table_held = table_used + {{(TABLE_BITS-1){1'b0}}, table_taken};
+    wire tracked = table_held < IFW_DEPTH;
+    wire table_pending = (|take_history) | (|free_history);
+
     // arbiter: completions, write events, host, admission, aging
     wire completion_eligible = completion_valid & ~bank_held & ~slot_blocked;
     wire event_eligible = event_valid & ~bank_held & ~event_recent & (event_end | ~slot_blocked);
@@ -179,12 +189,24 @@ module rci_crossbar_bank #(
     wire admit_eligible = admit_valid & admit_credit & ~bank_held & ~slot_blocked & ~admit_recent & ~admit_behind;
     wire age_eligible = age_valid & ~bank_held & ~age_recent;
 
+    // a write start that finds the table full while an operation of this
+    // bank that can give an entry back is in flight, and a host insert that
+    // finds no credit while another insert's credit is in flight (host_wait),
+    // wait for those outcomes, which serial execution would see. The sources
+    // below a waiting one are held meanwhile.
+    wire event_wait = ~event_end & ~tracked & table_pending;
+
     wire grant_completion = completion_eligible;
-    wire grant_event = event_eligible & ~completion_eligible;
-    wire grant_host = host_eligible & ~event_eligible & ~completion_eligible;
+    wire grant_event = event_eligible & ~event_wait & ~completion_eligible;
+    wire host_turn = host_eligible & ~event_eligible & ~completion_eligible;
+    wire grant_host = host_turn & ~host_wait;
     wire grant_admit = admit_eligible & ~host_eligible & ~event_eligible & ~completion_eligible;
     wire grant_age = age_eligible & ~admit_eligible & ~host_eligible & ~event_eligible & ~completion_eligible;
-    wire grant_any = completion_eligible | event_eligible | host_eligible | admit_eligible | age_eligible;
+    wire grant_any = grant_completion | grant_event | grant_host | grant_admit | grant_age;
+
+    // the request register's clock also runs in a cycle that waits; it then
+    // loads a request that req_valid does not carry.
+    wire request_load = completion_eligible | event_eligible | host_eligible | admit_eligible | age_eligible;
 
     assign completion_pop = grant_completion;
     assign event_pop = grant_event;
@@ -199,8 +221,6 @@ module rci_crossbar_bank #(
     reg       change_set;
     reg [7:0] change_id;
 
-    wire [TABLE_BITS-1:0] table_held = table_used + {{(TABLE_BITS-1){1'b0}}, table_taken};
-    wire tracked = table_held < IFW_DEPTH;
     wire untracked_hit = (change_valid && change_id == event_id) ? change_set : untracked[event_id];
     wire set_untracked = grant_event & ~event_end & ~tracked;
     wire clear_untracked = grant_event & event_end & untracked_hit;
@@ -235,7 +255,7 @@ module rci_crossbar_bank #(
     // promotion credits
     wire refuse_common = ~fill_en | untracked_any;
 
-    assign host_credit_request = grant_host & host_insert & ~refuse_common;
+    assign host_credit_request = host_turn & host_insert & ~refuse_common;
     assign admit_reserve = grant_admit & ~refuse_common;
 
     wire host_refuse = refuse_common | ~host_credit;
@@ -284,7 +304,7 @@ module rci_crossbar_bank #(
 
     rci_clock_gate u_gate_request (
         .clk       (clk),
-        .enable    (grant_any),
+        .enable    (request_load),
         .scan_mode (scan_mode),
         .gated_clk (request_clk)
     );
@@ -408,11 +428,26 @@ module rci_crossbar_bank #(
     end
 
     assign credit_return = reserved_history[5] & ~ret_fill;
+    assign credit_pending = |reserved_history;
 
-    // table credits, an entry taken in one cycle is added in the next
-    wire insert_returned = ret_valid & (ret_status == 4'd3 || ret_status == 4'd4 || ret_status == 4'd5);
-    wire table_take = (grant_event & ~event_end & tracked) | (grant_host & host_insert) | grant_admit;
-    wire [1:0] table_give = {1'b0, insert_returned & ~ret_fill} + {1'b0, ret_free_fill} + {1'b0, ret_free_write};
+    // table credits, an entry taken in one cycle is added in the next. An
+    // insert sent to the bank takes an entry until its response, which keeps
+    // it only with a fill; one refused here takes none. A write end sent to
+    // the bank and a completion may give one back with their responses.
+    wire insert_take = (grant_host & host_insert & ~host_refuse) | (grant_admit & ~refuse_common);
+    wire table_take = (grant_event & ~event_end & tracked) | insert_take;
+    wire table_free = (grant_event & event_end & ~clear_untracked) | grant_completion;
+    wire [1:0] table_give = {1'b0, take_history[5] & ~ret_fill} + {1'b0, ret_free_fill} + {1'b0, ret_free_write};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take_history <= 6'd0;
+            free_history <= 6'd0;
+        end else begin
+            take_history <= {take_history[4:0], insert_take};
+            free_history <= {free_history[4:0], table_free};
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

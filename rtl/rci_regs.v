@@ -49,6 +49,8 @@ module rci_regs (
     reg  [31:0] promotions;
     reg  [3:0]  errors;
 
+    reg         data_valid;
+    reg         data_error;
     reg         data_write;
     reg  [10:0] data_select;
 
@@ -73,36 +75,48 @@ module rci_regs (
     wire transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
     wire take_error = transfer & ~legal;
 
+    // data phase
+    // the address phase is held until the data phase ends, in registers
+    // without reset, because a fabric shared with other slaves can complete
+    // an address phase to the engine while rst_n is low. They load at every
+    // edge with ahb_hready high, which a fabric in reset gives.
+    wire [10:0] select = {hit_errors, hit_promotions, hit_admit_inserts, hit_admit_drops, hit_host_cmds, hit_init_heat, hit_age_interval, hit_halve_interval, hit_admit_thresh, hit_status, hit_ctrl};
+
+    always @(posedge clk) begin
+        if (ahb_hready) begin
+            data_valid <= ahb_hsel & ahb_htrans[1] & legal;
+            data_error <= ahb_hsel & ahb_htrans[1] & ~legal;
+            data_write <= ahb_hwrite;
+            data_select <= select;
+        end
+    end
+
     // response
+    // an illegal transfer taken in reset starts its ERROR response on the
+    // first edge after the release, the only time out of reset that
+    // ahb_hreadyout and ahb_hresp are both low.
+    wire late_error = data_error & ~ahb_hreadyout & ~ahb_hresp;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ahb_hreadyout <= 1'b0;
             ahb_hresp <= 1'b0;
         end else begin
-            ahb_hreadyout <= ~take_error;
-            ahb_hresp <= take_error | (ahb_hresp & ~ahb_hreadyout);
+            ahb_hreadyout <= ~(take_error | late_error);
+            ahb_hresp <= take_error | late_error | (ahb_hresp & ~ahb_hreadyout);
         end
     end
 
-    // data phase
-    wire [10:0] select = {hit_errors, hit_promotions, hit_admit_inserts, hit_admit_drops, hit_host_cmds, hit_init_heat, hit_age_interval, hit_halve_interval, hit_admit_thresh, hit_status, hit_ctrl};
+    // a legal transfer takes effect in the cycle that ends its data phase
+    wire [10:0] data_hit = data_select & {11{data_valid}};
+    wire data_end = data_write & ahb_hreadyout;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            data_write <= 1'b0;
-            data_select <= 11'd0;
-        end else begin
-            data_write <= ahb_hwrite;
-            data_select <= (transfer & legal) ? select : 11'd0;
-        end
-    end
-
-    wire write_ctrl           = data_write & data_select[0];
-    wire write_admit_thresh   = data_write & data_select[2];
-    wire write_halve_interval = data_write & data_select[3];
-    wire write_age_interval   = data_write & data_select[4];
-    wire write_init_heat      = data_write & data_select[5];
-    wire write_errors         = data_write & data_select[10];
+    wire write_ctrl           = data_end & data_hit[0];
+    wire write_admit_thresh   = data_end & data_hit[2];
+    wire write_halve_interval = data_end & data_hit[3];
+    wire write_age_interval   = data_end & data_hit[4];
+    wire write_init_heat      = data_end & data_hit[5];
+    wire write_errors         = data_end & data_hit[10];
 
     // narrow registers
     wire [3:0] errors_cleared = write_errors ? ahb_hwdata[3:0] : 4'b0000;
@@ -247,16 +261,16 @@ module rci_regs (
     // read data
     // answer a read in its data phase from the registers as they stand, so a
     // write just ahead of it is visible and increments in the data phase are not
-    assign ahb_hrdata = ({32{data_select[0]}} & {29'd0, ctrl_age_en, ctrl_admit_en, ctrl_fill_en})
-                      | ({32{data_select[1]}} & {24'd0, status_untracked, 3'd0, status_ready})
-                      | ({32{data_select[2]}} & {28'd0, admit_thresh})
-                      | ({32{data_select[3]}} & {16'd0, halve_interval})
-                      | ({32{data_select[4]}} & {16'd0, age_interval})
-                      | ({32{data_select[5]}} & {24'd0, init_heat})
-                      | ({32{data_select[6]}} & host_cmds)
-                      | ({32{data_select[7]}} & admit_drops)
-                      | ({32{data_select[8]}} & admit_inserts)
-                      | ({32{data_select[9]}} & promotions)
-                      | ({32{data_select[10]}} & {28'd0, errors});
+    assign ahb_hrdata = ({32{data_hit[0]}} & {29'd0, ctrl_age_en, ctrl_admit_en, ctrl_fill_en})
+                      | ({32{data_hit[1]}} & {24'd0, status_untracked, 3'd0, status_ready})
+                      | ({32{data_hit[2]}} & {28'd0, admit_thresh})
+                      | ({32{data_hit[3]}} & {16'd0, halve_interval})
+                      | ({32{data_hit[4]}} & {16'd0, age_interval})
+                      | ({32{data_hit[5]}} & {24'd0, init_heat})
+                      | ({32{data_hit[6]}} & host_cmds)
+                      | ({32{data_hit[7]}} & admit_drops)
+                      | ({32{data_hit[8]}} & admit_inserts)
+                      | ({32{data_hit[9]}} & promotions)
+                      | ({32{data_hit[10]}} & {28'd0, errors});
 
 endmodule
