@@ -22,6 +22,8 @@ of ``clk`` after ``rst_n`` rises. The minimum assertion is 4 ``clk`` cycles,
 which covers the synchronizer and every handshake register. After the
 synchronized release each bank clears its 512 buckets and admission clears
 both count-min rows, one word per cycle, which takes 512 cycles (the sweep).
+``STATUS.READY`` is set on the 513th rising edge after the engine leaves
+reset, and ``host_cmd_ready`` and ``wr_evt_ready`` rise on the 514th.
 
 .. list-table:: Port behaviour around reset
    :header-rows: 1
@@ -53,7 +55,12 @@ both count-min rows, one word per cycle, which takes 512 cycles (the sweep).
 
 ``ahb_hreadyout`` rises on the third rising edge of ``clk`` after ``rst_n``
 rises, one cycle after the synchronized release, and a transfer whose address
-phase is presented before then waits and is then taken. A command accepted
+phase is presented before then waits and is then taken. This holds also when
+the fabric completes the address phase while ``rst_n`` is low, since the
+slave keeps the address phase of a transfer in registers that reset does not
+clear. They load at every rising edge with ``ahb_hready`` high, so after
+power-up ``ahb_hready`` must be high at one rising edge before the first
+transfer to the engine, as a fabric in reset gives it. A command accepted
 before a reset receives no response. A transfer presented
 in the cycle that asserts ``rst_n`` may or may not be taken. A completion that
 is ignored is not counted or flagged. SRAM contents are not reset, and the
@@ -347,9 +354,16 @@ rule above. An ERROR response carries the tag and zero in every other field.
 Responses leave in the order in which the banks complete the commands, which
 is not the order of acceptance when commands go to different banks. Commands
 to one bank are answered in acceptance order. At most 32 commands are
-outstanding, and ``host_cmd_ready`` is low while 32 are. A command accepted in
-cycle ``c`` is answered in cycle ``c + 9`` when nothing contends for its bank,
-against the specification's limit of 10 cycles.
+outstanding. ``host_cmd_ready`` is low while 32 are, while a command taken
+earlier waits for room in its bank's full command queue, while the write path
+is stopped as described in section Write path (a command never passes a write
+event taken in the same cycle or earlier), and while a reserved opcode waits
+for its ERROR answer to enter the response queue. A command accepted in
+cycle ``c`` is answered in cycle ``c + 9`` when nothing contends for its bank
+or for a promotion credit, against the specification's limit of 10 cycles.
+A reserved opcode is answered ERROR from host ingress, in cycle ``c + 2`` when
+no response waits ahead of it. ERROR answers keep acceptance order among
+themselves and are not ordered against bank responses.
 
 Command outcomes
 ----------------
@@ -401,7 +415,7 @@ A cancelled fill still covers its extent until its completion returns.
 The victim is the lowest-numbered invalid eligible way, else the eligible way
 with the lowest heat, the lower number winning a tie. A way is not eligible
 while a fill entry names it (cancelled or not), and a valid way is not eligible
-while a host-write entry carries its tag. On INSERTED the way gets the tag with the valid
+while a host-write entry covers its extent. On INSERTED the way gets the tag with the valid
 bit, an empty bitmap and heat ``INIT_HEAT``. The previous extent of the way is
 dropped. A fill entry is allocated and a promotion is issued.
 
@@ -428,8 +442,9 @@ Write path
 ----------
 
 Write events are taken with ``wr_evt_valid`` and ``wr_evt_ready`` high. The
-write path never waits for table space. ``wr_evt_ready`` is low only in reset,
-during the sweep, and while the event queue of the key's bank is full.
+write path never waits for table space. ``wr_evt_ready`` is low in reset,
+during the sweep, and while a write event taken earlier waits for room in its
+bank's full event queue.
 
 .. list-table:: ``wr_evt_data``
    :header-rows: 1
@@ -461,7 +476,10 @@ ORs them into the stale mask of every fill in flight on the extent. When the
 bank's table has no free entry, the write is untracked: the bitmap and stale
 masks are updated in the same way, no entry is allocated, and the write id is
 recorded in that bank's untracked set. A bank with untracked writes refuses
-every insert.
+every insert. A write start that finds the table full while an insert, a
+write end or a completion of its bank is in flight waits up to 6 cycles for
+their outcomes, and the bank's host commands, admission inserts and age
+operations wait with it.
 
 A write end whose id is in its bank's untracked set clears it, whatever its
 key. Any other write
@@ -476,7 +494,9 @@ promotion on ``prom_cmd``, taken with ``prom_cmd_valid`` and
 ``prom_cmd_ready`` high. The promotion queue holds 8 commands, which are the
 engine's promotion credits. A host insert that finds no credit is answered
 REFUSED, and an admission insert waits for one, so a stalled data mover never
-blocks host commands.
+blocks host commands. A credit held by an insert in flight, in any bank, is
+given back when that insert is not INSERTED, so a host insert that finds no
+free credit while one is held that way waits up to 6 cycles for the outcome.
 
 .. list-table:: ``prom_cmd_data``
    :header-rows: 1
@@ -544,12 +564,13 @@ bits ``[4n+3:4n]``. The row 0 counter is counter
 ``h[2:0]`` of word ``h[11:3]`` of ``u_cm0``, and the row 1 counter is counter
 ``x[2:0]`` of word ``x[11:3]`` of ``u_cm1``, with ``x = h[41:30] ^ h[23:12]``.
 When the smaller of the two counters after the increment equals
-``ADMIT_THRESH``, the key enters the admitted queue (4 keys; a full queue
-drops it, counted in ``ADMIT_DROPS``). After every ``HALVE_INTERVAL``
+``ADMIT_THRESH``, the key enters the admitted queue (4 keys, and one more
+that waits for its bank and a promotion credit; a full queue drops it, counted in ``ADMIT_DROPS``). After every ``HALVE_INTERVAL``
 candidates taken since reset or since the last pass, a halving pass halves
 every counter of both rows, one word of each a cycle, and the filter takes no
 candidate during those 512 cycles. Dropped candidates are not counted towards
 the interval, and writing ``HALVE_INTERVAL`` does not restart the count. A
+pass starts when a candidate brings the count to ``HALVE_INTERVAL`` or above. A
 counter that stays saturated at 15 admits its key again on every candidate
 when ``ADMIT_THRESH`` is 15.
 
@@ -567,14 +588,21 @@ after reset, wrapping after 511). An age operation halves the four heat
 counters of the bucket, invalid ways included. It has the lowest priority. An age operation that is
 still waiting when the next is due stays as it is, and the bucket pointer
 moves only when an age operation issues, so no bucket is skipped. Age
-operations are not queued while ``AGE_EN`` is 0.
+operations are not queued while ``AGE_EN`` is 0. Clearing ``AGE_EN`` drops an
+age operation that waits, and the bucket pointer stays. When ``AGE_INTERVAL``
+is written below the cycles already counted since the last age operation, the
+next one is due at once.
 
 Ordering
 --------
 
 The engine behaves as if each bank executed its operations one at a time in
 some order, and every operation sees the result of every earlier one in that
-order (serial equivalence). Within that:
+order (serial equivalence). At each bank a completion goes first, then a
+write event, a host command, an admission insert and an age operation. Write
+events that reach one bank as fast as it executes them hold its host
+commands, and the host port once that bank's command queue is full, for as
+long as they arrive. Within that:
 
 .. list-table:: Where requests meet
    :header-rows: 1
@@ -608,7 +636,13 @@ order (serial equivalence). Within that:
    * - AHB write and AHB read of one register, back to back
      - the read returns the written value
    * - counter increment in the data phase of an AHB read of that counter
-     - the read returns the value before the increment
+     - the read returns the value before the increment. ``HOST_CMDS`` and
+       ``PROMOTIONS`` count a handshake on its own edge, so a read counts
+       every handshake up to the edge that ends its address phase
+   * - register write (``CTRL``, ``ADMIT_THRESH``, ``INIT_HEAT``) and a
+       command
+     - a command accepted after the write's data phase sees the new value,
+       and one accepted before it may see either value
    * - error flag raised in the cycle of a write of 1 to its ``ERRORS`` bit
      - the flag stays set
 
@@ -616,7 +650,8 @@ Registers
 ---------
 
 The register slave is an AHB-Lite slave on ``clk`` with 32-bit word access.
-It adds no wait state and answers every legal transfer with OKAY. A transfer
+Out of reset it adds no wait state, and it answers every legal transfer with
+OKAY. A transfer
 to an address not listed, or with ``ahb_hsize`` other than 2 (word), gets a
 two-cycle ERROR response and has no effect. ``ahb_haddr[1:0]`` must be 0 for a
 word and is otherwise an error. It works from the synchronized release of
@@ -701,9 +736,12 @@ register loads it. The bank ignores ``req_valid`` until ``rsp_ready`` rises,
 512 cycles after its reset is released. A completion uses only ``req_entry``,
 ``req_gen`` and ``req_error`` and takes its bucket and way from the entry. A
 write end ignores ``req_mask``, an age operation uses only ``req_bucket``, and
-``req_refuse`` applies to inserts only. The data fields of ``rsp_*`` hold
-their last value while ``rsp_valid`` is low, and the flags are one-cycle
-pulses. The crossbar's issue-slot rule and holds are required for
+``req_refuse`` applies to inserts only. The data fields (``rsp_status``,
+``rsp_id``, ``rsp_bucket``, ``rsp_way``, ``rsp_heat``, ``rsp_tag``,
+``rsp_fill_entry`` and ``rsp_fill_gen``) hold their last value while
+``rsp_valid`` is low, and the flags (``rsp_valid``, ``rsp_admit``,
+``rsp_fill``, ``rsp_free_fill``, ``rsp_free_write``, ``rsp_stray_end`` and
+``rsp_stray_cpl``) are one-cycle pulses. The crossbar's issue-slot rule and holds are required for
 correctness, and the bank relies on them.
 
 .. list-table::

@@ -156,14 +156,27 @@ Throughput
 
 The engine sustains one host command per clock with uniformly hashed keys
 while write-path events arrive every second clock. With 85% lookups, 10%
-inserts and 5% invalidates, each bank sees 0.25 host commands, 0.125 write
-events and about 0.025 completions a cycle. About 0.125 of these can write
-the single-port SRAMs, and each blocks one later slot for reading operations,
-so each bank needs about 0.55 to 0.6 issue slots a cycle. The workload run of
-the testbench measures the share of clocks that accept a command while
-``host_cmd_valid`` is held high, and the specification's limit is 99.5%. A
-stream of inserts alone cannot be sustained, because each needs a write slot
-and later a completion, which holds its bank for two slots.
+inserts and 5% invalidates, each bank sees 0.25 host commands and 0.125 write
+events a cycle. Every promotion ends in a completion, and every key that the
+admission filter passes becomes an admission insert, so completions and
+admission inserts take slots at the rate at which promotions can be issued.
+The 8 credits bound that rate to 8 promotions per data mover latency, which
+is one every 64 cycles for the whole engine at 512 cycles. About 0.125 of
+these operations can write the single-port SRAMs, and each blocks one later
+slot for reading operations, so each bank needs about 0.55 to 0.6 issue slots
+a cycle.
+
+The workload run of the testbench measures the share of clocks that accept a
+command while ``host_cmd_valid`` is held high, and the specification's limit
+is 99.5%. The run uses the mix above on a working set of 1,024 random keys,
+write starts and ends offered every second clock with at most 4 writes open,
+a data mover that takes every promotion at once and completes it 512 cycles
+later without error, and ``CTRL.FILL_EN``, ``ADMIT_EN`` and ``AGE_EN`` set
+with every other register at its reset value. With admission enabled, a
+data mover that completes promotions faster than that issues more
+completions and admission inserts, and it is outside this figure. A stream
+of inserts alone cannot be sustained, because each needs a write slot and
+later a completion, which holds its bank for two slots.
 
 Table sizing
 ------------
