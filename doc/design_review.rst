@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work, and a
 second set of cases was worked through the plan afterwards. Each row gives
 the failing case, its severity, the fix now in the specification and the
 test or run that covers it. Testbench runs are named by their ``+test``
-argument (doc/interface.rst and tb/README.rst), and the two Murphi models run
-under ``make model`` (model/README.rst).
+argument, as the testbench notes list them, and the two Murphi models run
+under ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -145,5 +145,8 @@ under ``make model`` (model/README.rst).
        was answered and lost.
      - The slave serves during the sweep, and ``ahb_hreadyout`` is low until
        one cycle after the synchronized release, so the first transfer
-       waits.
-     - ``ordering``; ``reset``
+       waits. The slave holds the address phase in registers that reset
+       does not clear, so a transfer whose address phase a shared bus
+       completes while ``rst_n`` is low waits and is then taken.
+     - ``ordering``; ``reset`` (SR-4 shared bus cases, address phase from
+       3 edges before R1 to R4)

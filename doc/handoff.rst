@@ -292,13 +292,10 @@ in the *Fengcheng-RCI interface specification*, section Registers. The
 field maps of the ports are in its sections Host commands, Write path, and
 Promotions and completions.
 
-The slave keeps a transfer's address phase in registers that reset does not
-clear, so a transfer that the fabric starts while ``rst_n`` is low waits for
-``ahb_hreadyout`` and is then taken. Those registers load at every rising
-edge with ``ahb_hready`` high. After power-up the fabric must therefore give
-``ahb_hready`` high at one rising edge before it starts a transfer to the
-engine, which a fabric that resets its data-phase select to a default slave
-does.
+A transfer that the fabric starts while ``rst_n`` is low waits and is then
+taken. The condition that this sets on ``ahb_hready`` after power-up is
+given in the specification's section Clock and reset, and a fabric that
+resets its data-phase select to a default slave meets it.
 
 Power and IR drop
 -----------------
