@@ -36,8 +36,41 @@ proc eco_delay_reset_sync {} {
   puts "eco: [$delay getName] (sg13g2_dlygate4sd3_1) before the reset pins of u_reset_sync"
 }
 
+# Enables of the response merge's lane 3 clock gates. Their drivers stand
+# about 330 um from the gates, and on the layout of top-final-08 the step
+# read g_row[2]'s enable (a sg13g2_nor3_1 into 89 fF, 1.76 ns slew) at
+# +0.01 ns before its repair and predicted +0.102 ns after it, where
+# sign-off's extraction of the result read -0.034 ns. Each x1 driver of
+# those enables is therefore widened to x2 before the repair, so that the
+# path no longer depends on the step's estimate of a rerouted net.
+proc eco_widen_lane3_enables {} {
+  set block [ord::get_db_block]
+  foreach row {0 1 2 3 4 5 6 7} {
+    set gate [$block findInst "u_response_merge.g_lane\\\[3\\\].g_row\\\[$row\\\].u_gate.u_cell"]
+    if {$gate eq "NULL"} {
+      error "eco: no clock gate in row $row of lane 3"
+    }
+    set driver ""
+    foreach term [[[$gate findITerm GATE] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "eco: no driver of the enable in row $row of lane 3"
+    }
+    set master [[$driver getMaster] getName]
+    if {![regsub {_1$} $master {_2} wider] || [[ord::get_db] findMaster $wider] eq "NULL"} {
+      continue
+    }
+    replace_cell [$driver getName] $wider
+    puts "eco: [$driver getName] $master to $wider, enable of row $row of lane 3"
+  }
+}
+
 rename eco_buffer_macro_outputs eco_buffer_macro_outputs_level
 proc eco_buffer_macro_outputs {ratio} {
   eco_buffer_macro_outputs_level $ratio
   eco_delay_reset_sync
+  eco_widen_lane3_enables
 }
