@@ -63,5 +63,19 @@ ECO step on sign-off's extraction::
 The top grows by 785 cells (1.7%). The RTL adds 12 history bits to each
 crossbar port and two flags to the register slave. The rest of the growth is
 logic and the buffers of the repairs, which this record does not break down.
-The die, the pins and the LEF are unchanged. Sign-off of this build is
-signoff-12.
+The die, the pins and the LEF are unchanged.
+
+``make signoff`` then ran on a clean checkout of 4de1d9b, which holds the
+views of this build (run signoff-12). The bank passed. The top's run was
+stopped after its slack check failed one item of 42::
+
+  FAIL  slack        41 of 42 items passed, 552 s
+        fail setup/func/slow_1p08V_125C: -0.033635 ns (at least 0), u_crossbar.g_bank[1].u_port.ret_admit$_DFF_PN0_/Q to u_response_merge.g_lane[3].g_row[2].u_gate.u_cell/GATE; 1 of 26307 endpoints miss, by 0.03363 ns in all
+
+The last stage of that path is ``_54928_`` (sg13g2_nor3_1), which drives the
+clock gate's enable over 89 fF, about 340 um away, at 1.76 ns slew and
+1.43 ns delay. The ECO step had read this endpoint at +0.01 ns and predicted
+a worst setup of +0.102 ns after its repair, which resized and moved the
+driver of row 6 of the same lane (``_54931_``, to sg13g2_nor3_2) and left
+``_54928_`` as it was. The top's final stage is rebuilt with a hook that widens the lane's x1
+enable drivers first (top-final-09).
