@@ -106,7 +106,7 @@ time at the pin. The table gives the worst pin of each group (inputs: the
 arrival against the input budget; outputs: the needed delay against the
 output budget). A negative margin is an overrun.
 
-.. list-table:: Bank pin groups against their budgets, mode func (run signoff-11)
+.. list-table:: Bank pin groups against their budgets, mode func (run signoff-13)
    :header-rows: 1
 
    * - pins
@@ -115,129 +115,131 @@ output budget). A negative margin is an overrun.
      - fast: budget / figure / margin (ns)
    * - ``req_*``
      - ``u_bank0``
-     - 2.000 / 0.983 / 1.017
-     - -0.200 / -0.093 / 0.107
+     - 2.000 / 1.140 / 0.860
+     - -0.200 / -0.078 / 0.122
    * -
      - ``u_bank1``
-     - 2.000 / 0.562 / 1.438
-     - -0.200 / -0.080 / 0.120
+     - 2.000 / 0.702 / 1.298
+     - -0.200 / -0.016 / 0.184
    * -
      - ``u_bank2``
-     - 2.000 / 0.860 / 1.140
-     - -0.200 / 0.041 / 0.241
+     - 2.000 / 1.988 / 0.012
+     - -0.200 / 0.210 / 0.410
    * -
      - ``u_bank3``
-     - 2.000 / 1.196 / 0.804
-     - -0.200 / -0.007 / 0.193
+     - 2.000 / 1.624 / 0.376
+     - -0.200 / 0.147 / 0.347
    * - ``req_init_heat*``
      - ``u_bank0``
-     - 3.500 / 2.418 / 1.082
-     - -0.200 / 0.233 / 0.433
+     - 3.500 / 2.561 / 0.939
+     - -0.200 / 0.442 / 0.642
    * -
      - ``u_bank1``
-     - 3.500 / 2.425 / 1.075
-     - -0.200 / 0.264 / 0.464
+     - 3.500 / 2.665 / 0.835
+     - -0.200 / 0.486 / 0.686
    * -
      - ``u_bank2``
-     - 3.500 / 1.476 / 2.024
-     - -0.200 / 0.119 / 0.319
+     - 3.500 / 1.815 / 1.685
+     - -0.200 / 0.330 / 0.530
    * -
      - ``u_bank3``
-     - 3.500 / 1.610 / 1.890
-     - -0.200 / 0.067 / 0.267
+     - 3.500 / 1.479 / 2.021
+     - -0.200 / 0.271 / 0.471
    * - ``rsp_*``
      - ``u_bank0``
-     - 3.000 / 2.540 / 0.460
-     - 0.000 / 0.201 / 0.201
+     - 3.000 / 2.607 / 0.393
+     - 0.000 / 0.099 / 0.099
    * -
      - ``u_bank1``
-     - 3.000 / 2.391 / 0.609
-     - 0.000 / 0.249 / 0.249
+     - 3.000 / 2.476 / 0.524
+     - 0.000 / 0.089 / 0.089
    * -
      - ``u_bank2``
-     - 3.000 / 1.553 / 1.447
-     - 0.000 / 0.100 / 0.100
+     - 3.000 / 1.647 / 1.353
+     - 0.000 / -0.104 / -0.104
    * -
      - ``u_bank3``
-     - 3.000 / 2.561 / 0.439
-     - 0.000 / 0.112 / 0.112
+     - 3.000 / 2.573 / 0.427
+     - 0.000 / -0.017 / -0.017
    * - ``rst_n``
      - ``u_bank0``
-     - 3.000 / 1.975 / 1.025
-     - 0.100 / 0.535 / 0.435
+     - 3.000 / 1.841 / 1.159
+     - 0.100 / 0.547 / 0.447
    * -
      - ``u_bank1``
-     - 3.000 / 2.184 / 0.816
-     - 0.100 / 0.596 / 0.496
+     - 3.000 / 1.825 / 1.175
+     - 0.100 / 0.537 / 0.437
    * -
      - ``u_bank2``
-     - 3.000 / 2.314 / 0.686
-     - 0.100 / 0.637 / 0.537
+     - 3.000 / 1.892 / 1.108
+     - 0.100 / 0.584 / 0.484
    * -
      - ``u_bank3``
-     - 3.000 / 1.909 / 1.091
-     - 0.100 / 0.544 / 0.444
+     - 3.000 / 1.783 / 1.217
+     - 0.100 / 0.512 / 0.412
    * - ``scan_en``
      - ``u_bank0``
-     - 5.600 / 5.328 / 0.272
-     - 0.100 / 0.350 / 0.250
+     - 5.600 / 5.856 / -0.256
+     - 0.100 / 0.585 / 0.485
    * -
      - ``u_bank1``
-     - 5.600 / 5.348 / 0.252
-     - 0.100 / 0.355 / 0.255
+     - 5.600 / 5.845 / -0.245
+     - 0.100 / 0.574 / 0.474
    * -
      - ``u_bank2``
-     - 5.600 / 5.348 / 0.252
-     - 0.100 / 0.365 / 0.265
+     - 5.600 / 5.986 / -0.386
+     - 0.100 / 0.627 / 0.527
    * -
      - ``u_bank3``
-     - 5.600 / 5.207 / 0.393
-     - 0.100 / 0.312 / 0.212
+     - 5.600 / 5.896 / -0.296
+     - 0.100 / 0.592 / 0.492
    * - ``scan_in*``
      - ``u_bank0``
-     - 5.000 / 4.497 / 0.503
-     - 0.100 / 4.180 / 4.080
+     - 5.000 / 4.950 / 0.050
+     - 0.100 / 4.346 / 4.246
    * -
      - ``u_bank1``
-     - 5.000 / 4.455 / 0.545
-     - 0.100 / 4.163 / 4.063
+     - 5.000 / 4.904 / 0.096
+     - 0.100 / 4.324 / 4.224
    * -
      - ``u_bank2``
-     - 5.000 / 4.808 / 0.192
-     - 0.100 / 4.255 / 4.155
+     - 5.000 / 5.267 / -0.267
+     - 0.100 / 4.465 / 4.365
    * -
      - ``u_bank3``
-     - 5.000 / 4.636 / 0.364
-     - 0.100 / 4.195 / 4.095
+     - 5.000 / 5.083 / -0.083
+     - 0.100 / 4.357 / 4.257
    * - ``scan_out*``
      - ``u_bank0``
-     - 6.000 / 5.127 / 0.873
-     - 0.000 / 0.402 / 0.402
+     - 6.000 / 5.036 / 0.964
+     - 0.000 / 0.451 / 0.451
    * -
      - ``u_bank1``
-     - 6.000 / 5.194 / 0.806
-     - 0.000 / 0.490 / 0.490
+     - 6.000 / 4.995 / 1.005
+     - 0.000 / 0.420 / 0.420
    * -
      - ``u_bank2``
-     - 6.000 / 4.476 / 1.524
-     - 0.000 / 0.178 / 0.178
+     - 6.000 / 4.354 / 1.646
+     - 0.000 / 0.094 / 0.094
    * -
      - ``u_bank3``
-     - 6.000 / 4.648 / 1.352
-     - 0.000 / 0.231 / 0.231
+     - 6.000 / 4.566 / 1.434
+     - 0.000 / 0.172 / 0.172
 
-Every group of every placement is within its budget at both corners, in
-mode func and in mode shift (run signoff-11). The narrowest margin is the
-hold side of ``rsp_*`` at ``u_bank2``: the top needs 0.100 ns of external
-hold delay there against a budget of 0.000 ns, a margin of 0.100 ns. The
-next is the hold side of ``req_*`` at ``u_bank0``, whose earliest request
-arrives 0.093 ns before the bank's mean clock, 0.107 ns inside the -0.2 ns
-minimum. In mode shift the hold side has the same budgets and margins as
-in mode func, and the setup side has 1.106 ns and more.
+On the current top (run signoff-13) 181 pins are over their budgets. The
+hold side of ``rsp_*`` needs 0.104 ns of external hold delay at
+``u_bank2`` and 0.017 ns at ``u_bank3`` against a budget of 0.000 ns, at
+the fast corner in both modes. At the slow corner in mode func,
+``scan_en`` arrives 0.245 to 0.386 ns after its 5.6 ns budget at every
+placement, and ``scan_in*`` 0.267 ns (``u_bank2``) and 0.083 ns
+(``u_bank3``) after its 5.0 ns budget. The top's own registers are now
+clocked later than those of ``u_bank2`` and ``u_bank3``, which moves the
+mean that these figures count from. Flat timing passes in every placement
+(hold +0.045 ns), and every other group is within its budget.
 
 The table is written by ``scripts/budget_table.py`` from the report of
 ``make check-budgets``. The figures of mode shift, and the full report with every group and
-placement at both corners, are in runs/signoff-11-budgets.rpt.
+placement at both corners, are in runs/signoff-13-budgets.rpt.
 
 View against flat
 ~~~~~~~~~~~~~~~~~

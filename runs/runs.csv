@@ -52,3 +52,7 @@ top final stage again with a delay cell before the reset synchronizer (top ECO h
 make signoff step one on the clean build: bank sign-off,signoff-10,rci_bank,signoff (PASS 30),0.155,0.000,0.059,0,0,382388,19843,1d320f3
 top sign-off alone on top-final-07 and every own check,signoff-11,rci_top,signoff (PASS 31; every own check PASS),0.283,0.000,0.032,0,0,916631,45320,a37812e
 release runs of both levels on bank-route-12 (b78544e) and top-final-07 (07be649) and make handoff,release-1.0,both,signoff --release (bank PASS 31; top PASS 32) and handoff,0.155,0.000,0.032,0,0,,,07be649
+both levels from an empty build folder on the repaired RTL (d102262); the bank's views equal those of bank-route-12,top-final-08,rci_top,synth to views,0.288,0.000,0.043,0,0,930121,46105,d102262
+make signoff on the views of top-final-08: bank PASS; the top stopped on one setup miss of 0.034 ns at a lane 3 clock-gate enable,signoff-12,both,signoff (bank PASS 30; top slack 41 of 42),0.155,0.000,0.059,0,0,382388,19843,4de1d9b
+top final stage again with the lane 3 clock-gate enable drivers widened in the ECO hook,top-final-09,rci_top,final to views,0.288,0.000,0.043,0,0,930121,46105,58175f5
+top sign-off alone on top-final-09 and every own check; budgets fails (pending),signoff-13,rci_top,signoff (PASS 31; own checks PASS but budgets),0.090,0.000,0.045,0,0,930147,,cda565a
