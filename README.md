@@ -108,9 +108,7 @@ passes 90% of the limit. The timing views' setup and hold arcs carry the
 level's derates (run view-checks-01). Both levels end SIGNOFF PASS on the
 current layouts (signoff-12, signoff-13), and every own check passes on
 them but budget conformance. CI from a clean clone with an empty HOME
-passed on 58175f5 (9 passed, 18 min 11 s, with the top's final stage
-running beside it); later commits change only views/, runs/, doc/, the
-README and signoff/pending.
+passed on f630a0f (9 passed, 13 min 47 s).
 
 Open:
 - budget conformance at the bank pins fails on the current top, and
