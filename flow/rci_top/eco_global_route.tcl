@@ -68,9 +68,133 @@ proc eco_widen_lane3_enables {} {
   }
 }
 
+# The port buffer of scan_en. Placement put it where the scan-enable pins
+# of the whole top pulled it, and the scan branches to the banks and the
+# buffer of the top's own loads were added at the south edge afterwards,
+# so on the layout of top-final-09 it stood 926 um north of its port,
+# with a 0.23 pF wire on each side (0.67 ns at slow). With the branches,
+# scan_en reached the banks 0.245 to 0.386 ns after their budget of 5.6 ns
+# in mode func (run signoff-13). The buffer moves beside its port and is
+# legalized alone. The step keeps the extraction of its two nets, so its
+# own timing reads them as before; both are routed again.
+proc eco_scan_enable_port_buffer {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  set buffer ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {$buffer ne ""} {
+        error "eco: scan_en drives more than its port buffer"
+      }
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    error "eco: no port buffer on scan_en"
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [[$block getCoreArea] yMin]
+  eco_lock_placed
+  $buffer setPlacementStatus PLACED
+  $buffer setLocation $x $y
+  detailed_placement
+  eco_unlock
+  lassign [$buffer getLocation] x1 y1
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "eco: port buffer %s of scan_en at %.1f %.1f um, %.1f um from its port" [$buffer getName] \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double(abs($x1 - $x) + abs($y1 - $y)) / $dbu}]]
+}
+
+# Clock balance of the banks. The tree stage hangs each bank's clock pin
+# where its registers' mean (the pin's arrival plus the bank's mean
+# latency, which the view session writes) meets the top registers' mean,
+# but it found no tap late enough for the south banks: at the tree stage
+# u_bank2 and u_bank3 came out 0.181 and 0.212 ns early, and on the routed
+# layout of top-final-09 they were 0.242 and 0.086 ns early at slow, while
+# u_bank0 and u_bank1 were 0.137 and 0.149 ns late (run signoff-13, flat).
+# Early banks break their budgets: rsp_* hold (the top's return registers
+# clocked after the bank), and the scan_in* lockup latches, clocked by
+# the top's tree, against the bank's mean.
+#
+# With the figures of signoff-13, a bank's mean from the first to the
+# second figure of ::eco_bank_lead after the top registers' mean at slow,
+# as this step reads it (about 0.02 ns below the flat figure), keeps every
+# group of every placement within its budget: the low end is set by
+# scan_in* of u_bank0 (0.05 ns margin at +0.137) and rsp_* hold of u_bank2
+# (about 0 ns of lead at fast), the high end by rsp_* setup of u_bank3
+# and req_* hold of u_bank0. A bank whose mean, from sign-off's
+# extraction, lies below the window's lower end gets sg13g2_buf_8 delay
+# buffers ahead of its clock leaf, one at a time, until it lies in the
+# window; each adds about 0.1 ns at slow and 0.04 ns at fast. No bank is
+# made earlier.
+set ::eco_bank_lead {0.10 0.30}
+
+proc eco_bank_clock_arrival {bank corner} {
+  set pin [get_pins "$bank/req_valid"]
+  set times {}
+  foreach side {max min} {
+    set ends [find_timing_paths -to $pin -path_delay $side -corner $corner]
+    if {![llength $ends]} {
+      error "eco: no $side path to $bank/req_valid at $corner"
+    }
+    lappend times [sta::PathEnd_target_clk_delay [lindex $ends 0]]
+  }
+  return [sta::time_sta_ui [expr {([lindex $times 0] + [lindex $times 1]) / 2}]]
+}
+
+proc eco_bank_latency {corner} {
+  set file [open $::env(RCI_BANK_VIEWS)/rci_bank_$corner.latency]
+  set latency [string trim [read $file]]
+  close $file
+  return $latency
+}
+
+# a bank registers' mean less the top registers' mean, at one corner
+proc eco_bank_lead {bank corner} {
+  return [expr {[eco_bank_clock_arrival $bank $corner] + [eco_bank_latency $corner] \
+    - [mean_clock_arrival clk $corner]}]
+}
+
+proc eco_delay_bank_clocks {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $::eco_bank_lead low high
+  foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set leaf [$block findInst "clock_${bank}_clk"]
+    if {$leaf eq "NULL"} {
+      error "eco: no clock leaf buffer of $bank"
+    }
+    lassign [$leaf getLocation] x y
+    set lead [eco_bank_lead $bank slow]
+    puts [format "eco: %s clocked %+.3f ns from the top registers' mean at slow, %+.3f ns at fast" \
+      $bank $lead [eco_bank_lead $bank fast]]
+    set count 0
+    while {$lead < $low} {
+      if {$count == 8} {
+        error "eco: $bank still [format %+.3f $lead] ns from the top registers' mean after 8 delay buffers"
+      }
+      insert_buffer -load_pins [list [sta::find_pin "clock_${bank}_clk/A"]] -buffer_cell sg13g2_buf_8 \
+        -buffer_name "clock_${bank}_delay_$count" -net_name "clock_${bank}_delayed_$count" \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr count
+      set lead [eco_bank_lead $bank slow]
+    }
+    if {$lead > $high} {
+      error "eco: $bank clocked [format %+.3f $lead] ns from the top registers' mean, over [format %.3f $high] ns"
+    }
+    if {$count} {
+      puts [format "eco: %s behind %d delay buffers, now %+.3f ns at slow, %+.3f ns at fast" \
+        $bank $count $lead [eco_bank_lead $bank fast]]
+    }
+  }
+}
+
 rename eco_buffer_macro_outputs eco_buffer_macro_outputs_level
 proc eco_buffer_macro_outputs {ratio} {
   eco_buffer_macro_outputs_level $ratio
   eco_delay_reset_sync
   eco_widen_lane3_enables
+  eco_scan_enable_port_buffer
+  eco_delay_bank_clocks
 }
