@@ -190,6 +190,61 @@ proc eco_delay_bank_clocks {} {
   }
 }
 
+# Inputs against the die's mean. The top's SDC counts each input delay
+# from the mean clock arrival at the registers of the layout that it times.
+# This step times the top with the banks' views, so that mean is the top
+# registers', while flat timing of both levels counts from the mean over
+# every register of the die, the banks' too. With the banks clocked after
+# the top's registers, the flat reference is later: on the layout of
+# top-final-10 it was 3.324 ns at slow against the top's 3.220 ns, and
+# flat timing read -0.033 ns from prom_cmd_ready to
+# u_promotion.g_entry[0].data[26] at slow func, where this step had
+# predicted +0.10 ns and sign-off, with the views, passed. The func SDC is
+# therefore read once more for the repair, with each maximum input delay
+# raised by the difference of the two means at slow: the banks' leads over
+# the top registers' mean, weighted by their register counts (those of the
+# bank's netlist). The shift SDC that the step reads after the repair
+# sets the delays as they are.
+proc eco_bank_registers {} {
+  set netlist [file dirname $::env(RCI_BANK_VIEWS)]/6_final.v
+  set file [open $netlist]
+  set count [regexp -all -line {^\s*sg13g2_(?:s?df|dl[hl])\S*\s} [read $file]]
+  close $file
+  if {!$count} {
+    error "eco: no registers in $netlist"
+  }
+  return $count
+}
+
+proc eco_flat_input_reference {} {
+  set top [dict size [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]]
+  set bank [eco_bank_registers]
+  set sum 0.0
+  foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set sum [expr {$sum + $bank * [eco_bank_lead $name slow]}]
+  }
+  set ::eco_input_shift [expr {$sum / ($top + 4 * $bank)}]
+  puts [format "eco: %d top and 4 x %d bank registers, die mean %+.3f ns from the top registers' mean at slow" \
+    $top $bank $::eco_input_shift]
+  if {$::eco_input_shift <= 0} return
+  rename ::set_input_delay ::eco_sdc_set_input_delay
+  proc ::set_input_delay {args} {
+    set index [lsearch -exact $args -max]
+    if {$index >= 0} {
+      incr index
+      lset args $index [expr {[lindex $args $index] + $::eco_input_shift}]
+    }
+    uplevel 1 [list ::eco_sdc_set_input_delay {*}$args]
+  }
+  set failed [catch {read_sdc $::env(RCI_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc} message]
+  rename ::set_input_delay {}
+  rename ::eco_sdc_set_input_delay ::set_input_delay
+  if {$failed} {
+    error $message
+  }
+  puts [format "eco: maximum input delays raised by %.3f ns for the repair" $::eco_input_shift]
+}
+
 rename eco_buffer_macro_outputs eco_buffer_macro_outputs_level
 proc eco_buffer_macro_outputs {ratio} {
   eco_buffer_macro_outputs_level $ratio
@@ -197,4 +252,5 @@ proc eco_buffer_macro_outputs {ratio} {
   eco_widen_lane3_enables
   eco_scan_enable_port_buffer
   eco_delay_bank_clocks
+  eco_flat_input_reference
 }
