@@ -245,6 +245,40 @@ proc eco_flat_input_reference {} {
   puts [format "eco: maximum input delays raised by %.3f ns for the repair" $::eco_input_shift]
 }
 
+# Clock of the promotion queue. Its eight entries load from
+# prom_cmd_ready through about 3.7 ns of logic at slow, and their clock
+# gates' outputs reach the entries' registers at about 3.02 ns, 0.20 ns
+# before the top registers' mean. On top-final-11, with the inputs already
+# repaired against the die's mean (eco_flat_input_reference), the step's
+# repair stopped at +0.027 ns on u_promotion.g_entry[0].data[26]
+# (RSZ-0062), and flat timing read -0.026 ns there: the path's cells stand
+# as top-final-10 left them. Paths from the entries' registers have 1.5 ns
+# of setup slack or more (flat, slow func), and the entries load from each
+# other under the same gates. Each entry's clock gate therefore gets one
+# sg13g2_buf_8 ahead of its clock pin, about 0.1 ns at slow, which the
+# setup of every path into the queue gains and its hold, repaired below,
+# loses at fast. The entries' registers then lie nearer the mean, so the
+# port registers' skew does not grow.
+proc eco_delay_promotion_gates {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach entry {0 1 2 3 4 5 6 7} {
+    set gate [$block findInst "u_promotion.g_entry\\\[$entry\\\].u_gate.u_cell"]
+    if {$gate eq "NULL"} {
+      error "eco: no clock gate of promotion entry $entry"
+    }
+    set output [sta::find_pin "[$gate getName]/GCLK"]
+    set before [get_property $output arrival_max_rise]
+    lassign [$gate getLocation] x y
+    insert_buffer -load_pins [list [sta::find_pin "[$gate getName]/CLK"]] -buffer_cell sg13g2_buf_8 \
+      -buffer_name "clock_promotion_delay_$entry" -net_name "clock_promotion_delayed_$entry" \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set after [get_property $output arrival_max_rise]
+    puts [format "eco: clock gate of promotion entry %d behind a delay buffer, GCLK %.3f to %.3f ns at slow" \
+      $entry $before $after]
+  }
+}
+
 rename eco_buffer_macro_outputs eco_buffer_macro_outputs_level
 proc eco_buffer_macro_outputs {ratio} {
   eco_buffer_macro_outputs_level $ratio
@@ -252,5 +286,6 @@ proc eco_buffer_macro_outputs {ratio} {
   eco_widen_lane3_enables
   eco_scan_enable_port_buffer
   eco_delay_bank_clocks
+  eco_delay_promotion_gates
   eco_flat_input_reference
 }
