@@ -86,7 +86,10 @@ top must meet at each pin, and time their setup arcs at that slew.
      - none
      - The top's tree clocks each bank ahead of its own registers by the
        bank's mean insertion delay, which the view session writes beside
-       each view.
+       each view. The top's ECO step then delays the clock of a bank
+       whose registers' mean comes less than 0.10 ns after the top
+       registers' mean at slow, so that each bank lies 0.10 to 0.30 ns
+       after it.
 
 In mode ``shift`` the top's ports have the tester's 16 ns, and the top's
 wiring to a bank comes on top of that, hence 22 ns in and 18 ns out. The
@@ -106,7 +109,7 @@ time at the pin. The table gives the worst pin of each group (inputs: the
 arrival against the input budget; outputs: the needed delay against the
 output budget). A negative margin is an overrun.
 
-.. list-table:: Bank pin groups against their budgets, mode func (run signoff-13)
+.. list-table:: Bank pin groups against their budgets, mode func (run signoff-15)
    :header-rows: 1
 
    * - pins
@@ -115,165 +118,161 @@ output budget). A negative margin is an overrun.
      - fast: budget / figure / margin (ns)
    * - ``req_*``
      - ``u_bank0``
-     - 2.000 / 1.140 / 0.860
-     - -0.200 / -0.078 / 0.122
+     - 2.000 / 1.108 / 0.892
+     - -0.200 / -0.094 / 0.106
    * -
      - ``u_bank1``
-     - 2.000 / 0.702 / 1.298
-     - -0.200 / -0.016 / 0.184
+     - 2.000 / 0.696 / 1.304
+     - -0.200 / -0.018 / 0.182
    * -
      - ``u_bank2``
-     - 2.000 / 1.988 / 0.012
-     - -0.200 / 0.210 / 0.410
+     - 2.000 / 1.524 / 0.476
+     - -0.200 / 0.015 / 0.215
    * -
      - ``u_bank3``
-     - 2.000 / 1.624 / 0.376
-     - -0.200 / 0.147 / 0.347
+     - 2.000 / 1.299 / 0.701
+     - -0.200 / 0.004 / 0.204
    * - ``req_init_heat*``
      - ``u_bank0``
-     - 3.500 / 2.561 / 0.939
-     - -0.200 / 0.442 / 0.642
+     - 3.500 / 2.528 / 0.972
+     - -0.200 / 0.426 / 0.626
    * -
      - ``u_bank1``
-     - 3.500 / 2.665 / 0.835
-     - -0.200 / 0.486 / 0.686
+     - 3.500 / 2.660 / 0.840
+     - -0.200 / 0.483 / 0.683
    * -
      - ``u_bank2``
-     - 3.500 / 1.815 / 1.685
-     - -0.200 / 0.330 / 0.530
+     - 3.500 / 1.349 / 2.151
+     - -0.200 / 0.133 / 0.333
    * -
      - ``u_bank3``
-     - 3.500 / 1.479 / 2.021
-     - -0.200 / 0.271 / 0.471
+     - 3.500 / 1.149 / 2.351
+     - -0.200 / 0.126 / 0.326
    * - ``rsp_*``
      - ``u_bank0``
-     - 3.000 / 2.607 / 0.393
-     - 0.000 / 0.099 / 0.099
+     - 3.000 / 2.636 / 0.364
+     - 0.000 / 0.113 / 0.113
    * -
      - ``u_bank1``
-     - 3.000 / 2.476 / 0.524
-     - 0.000 / 0.089 / 0.089
+     - 3.000 / 2.479 / 0.521
+     - 0.000 / 0.092 / 0.092
    * -
      - ``u_bank2``
-     - 3.000 / 1.647 / 1.353
-     - 0.000 / -0.104 / -0.104
-   * -
-     - ``u_bank3``
-     - 3.000 / 2.573 / 0.427
-     - 0.000 / -0.017 / -0.017
-   * - ``rst_n``
-     - ``u_bank0``
-     - 3.000 / 1.841 / 1.159
-     - 0.100 / 0.547 / 0.447
-   * -
-     - ``u_bank1``
-     - 3.000 / 1.825 / 1.175
-     - 0.100 / 0.537 / 0.437
-   * -
-     - ``u_bank2``
-     - 3.000 / 1.892 / 1.108
-     - 0.100 / 0.584 / 0.484
-   * -
-     - ``u_bank3``
-     - 3.000 / 1.783 / 1.217
-     - 0.100 / 0.512 / 0.412
-   * - ``scan_en``
-     - ``u_bank0``
-     - 5.600 / 5.856 / -0.256
-     - 0.100 / 0.585 / 0.485
-   * -
-     - ``u_bank1``
-     - 5.600 / 5.845 / -0.245
-     - 0.100 / 0.574 / 0.474
-   * -
-     - ``u_bank2``
-     - 5.600 / 5.986 / -0.386
-     - 0.100 / 0.627 / 0.527
-   * -
-     - ``u_bank3``
-     - 5.600 / 5.896 / -0.296
-     - 0.100 / 0.592 / 0.492
-   * - ``scan_in*``
-     - ``u_bank0``
-     - 5.000 / 4.950 / 0.050
-     - 0.100 / 4.346 / 4.246
-   * -
-     - ``u_bank1``
-     - 5.000 / 4.904 / 0.096
-     - 0.100 / 4.324 / 4.224
-   * -
-     - ``u_bank2``
-     - 5.000 / 5.267 / -0.267
-     - 0.100 / 4.465 / 4.365
-   * -
-     - ``u_bank3``
-     - 5.000 / 5.083 / -0.083
-     - 0.100 / 4.357 / 4.257
-   * - ``scan_out*``
-     - ``u_bank0``
-     - 6.000 / 5.036 / 0.964
-     - 0.000 / 0.451 / 0.451
-   * -
-     - ``u_bank1``
-     - 6.000 / 4.995 / 1.005
-     - 0.000 / 0.420 / 0.420
-   * -
-     - ``u_bank2``
-     - 6.000 / 4.354 / 1.646
+     - 3.000 / 2.108 / 0.892
      - 0.000 / 0.094 / 0.094
    * -
      - ``u_bank3``
-     - 6.000 / 4.566 / 1.434
-     - 0.000 / 0.172 / 0.172
+     - 3.000 / 2.913 / 0.087
+     - 0.000 / 0.128 / 0.128
+   * - ``rst_n``
+     - ``u_bank0``
+     - 3.000 / 1.812 / 1.188
+     - 0.100 / 0.533 / 0.433
+   * -
+     - ``u_bank1``
+     - 3.000 / 1.823 / 1.177
+     - 0.100 / 0.537 / 0.437
+   * -
+     - ``u_bank2``
+     - 3.000 / 1.430 / 1.570
+     - 0.100 / 0.389 / 0.289
+   * -
+     - ``u_bank3``
+     - 3.000 / 1.458 / 1.542
+     - 0.100 / 0.370 / 0.270
+   * - ``scan_en``
+     - ``u_bank0``
+     - 5.600 / 5.380 / 0.220
+     - 0.100 / 0.390 / 0.290
+   * -
+     - ``u_bank1``
+     - 5.600 / 5.401 / 0.199
+     - 0.100 / 0.396 / 0.296
+   * -
+     - ``u_bank2``
+     - 5.600 / 5.073 / 0.527
+     - 0.100 / 0.259 / 0.159
+   * -
+     - ``u_bank3``
+     - 5.600 / 5.132 / 0.468
+     - 0.100 / 0.276 / 0.176
+   * - ``scan_in*``
+     - ``u_bank0``
+     - 5.000 / 4.923 / 0.077
+     - 0.100 / 4.332 / 4.232
+   * -
+     - ``u_bank1``
+     - 5.000 / 4.903 / 0.097
+     - 0.100 / 4.323 / 4.223
+   * -
+     - ``u_bank2``
+     - 5.000 / 4.808 / 0.192
+     - 0.100 / 4.270 / 4.170
+   * -
+     - ``u_bank3``
+     - 5.000 / 4.765 / 0.235
+     - 0.100 / 4.216 / 4.116
+   * - ``scan_out*``
+     - ``u_bank0``
+     - 6.000 / 4.934 / 1.066
+     - 0.000 / 0.413 / 0.413
+   * -
+     - ``u_bank1``
+     - 6.000 / 4.867 / 1.133
+     - 0.000 / 0.369 / 0.369
+   * -
+     - ``u_bank2``
+     - 6.000 / 4.684 / 1.316
+     - 0.000 / 0.238 / 0.238
+   * -
+     - ``u_bank3``
+     - 6.000 / 4.761 / 1.239
+     - 0.000 / 0.264 / 0.264
 
-On the current top (run signoff-13) 181 pins are over their budgets. The
-hold side of ``rsp_*`` needs 0.104 ns of external hold delay at
-``u_bank2`` and 0.017 ns at ``u_bank3`` against a budget of 0.000 ns, at
-the fast corner in both modes. At the slow corner in mode func,
-``scan_en`` arrives 0.245 to 0.386 ns after its 5.6 ns budget at every
-placement, and ``scan_in*`` 0.267 ns (``u_bank2``) and 0.083 ns
-(``u_bank3``) after its 5.0 ns budget. The top's own registers are now
-clocked later than those of ``u_bank2`` and ``u_bank3``, which moves the
-mean that these figures count from. Flat timing passes in every placement
-(hold +0.045 ns), and every other group is within its budget.
+On the current top (run signoff-15) every pin of every placement is within
+its budget. The narrowest margins are ``scan_in*`` at ``u_bank0``
+(0.077 ns) and ``rsp_*`` at ``u_bank3`` (0.087 ns) at the slow corner, and
+``rsp_*`` hold at ``u_bank1`` and ``u_bank2`` (0.092 and 0.094 ns) at the
+fast corner. Three things set them (runs/top-final-10.rst): the top's ECO
+step places the banks' registers 0.15 to 0.24 ns after the top registers'
+mean at slow, since ``rsp_*`` hold and the ``scan_in*`` lockup latches
+need the bank no earlier than the top's registers, and ``rsp_*`` setup and
+``req_*`` hold need it no later than about 0.35 ns after them; the port
+buffer of ``scan_en`` stands beside its port; and the top's own inputs are
+repaired against the die's mean.
 
 The table is written by ``scripts/budget_table.py`` from the report of
 ``make check-budgets``. The figures of mode shift, and the full report with every group and
-placement at both corners, are in runs/signoff-13-budgets.rpt.
+placement at both corners, are in runs/signoff-15-budgets.rpt.
 
 View against flat
 ~~~~~~~~~~~~~~~~~
 
 The same script times the top once more with the bank's timing views, and
-compares the worst slack through each pin with the flat figure. The figures
-of this section are of run signoff-09, on the layouts before release 1.0's,
-and were not read again for signoff-11 but for the largest difference:
--0.338 ns at ``u_bank0/req_valid`` in signoff-11
-(runs/signoff-11-budgets.rpt). In mode ``func`` at the slow corner the views read setup 0.03
-to 0.33 ns worse than the flat design at every group but ``scan_en``. The
+compares the worst slack through each pin with the flat figure (run
+signoff-15). In mode ``func`` at the slow corner the views read setup
+0.015 to 0.128 ns worse than the flat design at every group but
+``scan_en``: 0.123 to 0.128 ns at ``req_*``, 0.123 to 0.126 ns at
+``scan_out*``, 0.098 to 0.103 ns at ``scan_in*``, 0.073 to 0.092 ns at
+``req_init_heat*`` and ``rst_n``, and 0.029 to 0.032 ns at ``rsp_*``. The
 views time their setup arcs at the 0.25 ns input slew that they allow,
-while the top delivers 0.07 to 0.16 ns at most pins. They also carry the
-bank's clock from an ideal pin. At ``scan_en`` the views read 0.150 to
-0.162 ns better than flat. That comes from the reference of the top's own
-input budget. In the flat design, the mean clock arrival that the top's SDC
-counts from is taken over every register of the die, banks included. With
-the views it is taken over the top's registers alone (0.104 ns at the slow
-corner in run view-checks-01). The largest difference is -0.332 ns at
-``u_bank0/req_valid``, where the view is the more pessimistic. At the fast
-corner the differences stay within 0.09 ns. The largest are at
-``scan_out*``, +0.078 to +0.082 ns with the view kinder: its flat slew at
-the bank's driver is 0.10 to 0.24 ns against the view's table. At
-``scan_en`` the difference is -0.061 to -0.067 ns. Run view-checks-01 gives
-the causes that the bank's views had before their checks were derated.
+while the top delivers 0.07 to 0.16 ns at most of these pins, and they
+carry the bank's clock from an ideal pin. At ``scan_en`` the views read
+0.015 to 0.057 ns better than flat. The largest difference is -0.128 ns,
+at ``u_bank2/req_tag[30]`` in mode shift, where the view is the more
+pessimistic. At the fast corner the differences stay within 0.05 ns: the
+views are 0.035 to 0.045 ns kinder at ``scan_out*`` and 0.032 to
+0.047 ns harsher at ``scan_en``. Run view-checks-01 gives the causes that
+the bank's views had before their checks were derated.
 
-The same reference explains the flat design's narrowest setup path, +0.119
-ns at the slow corner (run signoff-11, ``make check-flat-timing``). It runs
-from the top's input ``prom_cmd_ready`` to a register of ``u_promotion``,
-and the top's own sign-off reads +0.283 ns on its worst path. Flat, the
-input's external delay counts from the mean arrival over every register of
-the die. The banks' registers are clocked later than the top's, so they
-raise that mean (reasoned from the clock figures of
-runs/signoff-11-clocks.rpt, not timed apart).
+Flat, the top's input delays count from the register nearest the mean
+over every register of the die, which the banks' later clocks put
+0.104 ns after the top registers' own mean at slow (3.324 against 3.220
+ns, run signoff-14); the top's sign-off, with the views, counts from the
+top registers alone. The ECO step therefore repairs the top's inputs with
+each maximum input delay raised by that difference (runs/top-final-11.rst).
+The flat design's narrowest setup path is +0.083 ns at slow func, from
+``prom_cmd_ready`` into ``u_promotion`` (run signoff-15).
 
 Top port budgets
 ----------------
@@ -309,7 +308,7 @@ limits. Each counts from the mean clock arrival at the top's registers.
      - 4.3 / 0.0
      - 16.0
 
-.. list-table:: Worst slack of the top's port groups, mode func (``make port-slack``, run signoff-11)
+.. list-table:: Worst slack of the top's port groups, mode func (``make port-slack``, run signoff-15)
    :header-rows: 1
 
    * - ports
@@ -318,32 +317,32 @@ limits. Each counts from the mean clock arrival at the top's registers.
      - outputs, setup, slow (ns)
      - outputs, hold, fast (ns)
    * - ``host_*``
-     - +0.659
-     - +0.191
-     - +3.272
-     - +0.205
+     - +0.588
+     - +0.190
+     - +3.013
+     - +0.281
    * - ``prom_*``
-     - +0.349
-     - +0.061
-     - +3.552
-     - +0.162
+     - +0.203
+     - +0.254
+     - +3.570
+     - +0.160
    * - ``ahb_*``
-     - +0.486
-     - +0.079
-     - +0.534
-     - +0.196
+     - +0.769
+     - +0.102
+     - +0.160
+     - +0.233
    * - ``wr_*``
-     - +1.769
-     - +0.080
-     - +3.045
-     - +0.157
+     - +1.268
+     - +0.282
+     - +2.830
+     - +0.205
    * - ``scan_*``
-     - +0.420
-     - +0.309
-     - +0.512
-     - +0.557
+     - +0.753
+     - +0.319
+     - +0.845
+     - +0.611
 
-In mode shift every group has at least 19.5 ns of setup slack at the slow
+In mode shift every group has at least 19.4 ns of setup slack at the slow
 corner, and the same hold slack as in mode ``func`` or more. Sign-off's
 slack check judges these paths; the table only shows where each interface
 stands.

@@ -118,9 +118,9 @@ The bank's release run, on b78544e::
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS rci_bank: 31 passed; not applicable: frozen, levels, faults
 
-The top's release run, on 07be649::
-
-21 min 46 sLINES
+The top's release run, on 07be649, ended SIGNOFF PASS with 32 passed in
+21 min 46 s. Its closing lines were not copied into this record when it
+was written, and its output folder is gone, so they are not quoted here.
 
 Stricter antenna deck
 ---------------------
