@@ -10,15 +10,16 @@ for each mode (``func`` and ``shift``), which ``make handoff`` gathers in
 build/handoff with a manifest of their sizes and SHA-256 sums. Behaviour at the ports is specified in the *Fengcheng-RCI
 interface specification*, and these notes cover what the parent needs to
 place, connect, clock, reset, test and feed the block. Unless stated
-otherwise, layout figures come from the routed top of run top-final-07 and
-sign-off figures from runs signoff-10 and signoff-11. A figure that names
-an earlier run (top-final-05, signoff-08, signoff-09 and before) is of the
-layouts before release 1.0's and was not measured again.
+otherwise, these notes describe release 1.0.1: layout figures come from
+the routed top of run top-final-12 and sign-off figures from runs
+signoff-12 (the bank) and signoff-15 (the top). A figure that names an
+earlier run (top-final-07, signoff-11 and before) is of an earlier layout
+and was not measured again.
 
 Both levels sign off: rci_bank and rci_top end SIGNOFF PASS with every own
-check passing (runs signoff-10 and signoff-11), and ``signoff run
---release`` passes on both (run release-1.0). The open items
-are listed under `Open items and known limits`_.
+check passing (runs signoff-12 and signoff-15). The release runs are in
+runs/release-1.0.1.rst. The open items are listed under `Open items and
+known limits`_.
 
 Outline
 -------
@@ -173,25 +174,29 @@ the block, not from the pin. The parent must therefore clock the ``clk`` pin
 ahead of its registers on these interfaces by the insertion delay of the
 block, so that both sides see the same edge. The top does the same for each
 bank, whose clock branch is tapped where its arrival plus the latency of the
-bank view meets the mean arrival at the top registers (flow/rci_top/cts.tcl).
+bank view meets the mean arrival at the top registers (flow/rci_top/cts.tcl);
+the top's ECO step then delays a bank that the tree clocked before the top's
+registers, so that each bank's registers come 0.15 to 0.24 ns after the top
+registers' mean at slow (run signoff-15).
 
-.. list-table:: Insertion delay, ``clk`` pin to the mean of the block's registers (``make clock-report``, run signoff-11; typical from the flow's view)
+.. list-table:: Insertion delay, ``clk`` pin to the mean of the block's registers (``make clock-report``, run signoff-15; typical from the flow's view)
    :header-rows: 1
 
    * - corner
      - insertion delay (ns)
    * - slow, 1.08 V, 125 C
-     - 2.832
+     - 3.212
    * - typical, 1.20 V, 25 C
-     - 1.747 (rci_top_typ.latency)
+     - 1.980 (rci_top_typ.latency)
    * - fast, 1.32 V, -40 C
-     - 1.203
+     - 1.360
 
 ``make top-views`` writes the flow's measure of the same figure beside each
 Liberty view (rci_top_slow.latency, rci_top_typ.latency,
 rci_top_fast.latency). The arcs of the Liberty views already include the
 clock tree of the block. The registers on
-port paths lie within 0.371 ns of the mean (run signoff-09).
+port paths lie within 0.355 ns of the mean at slow, against sign-off's
+0.5 ns (run signoff-15).
 
 A parent tree that matches the block at one corner need not match it at
 another, because the two trees can scale differently between corners. Any
@@ -233,7 +238,7 @@ Scan
 ----
 
 The block has full scan in eight chains. Chain ``k`` runs from
-``scan_in[k]`` through a segment of 1,062 or 1,063 top flip-flops into chain
+``scan_in[k]`` through a segment of 1,065 or 1,066 top flip-flops into chain
 ``k % 2`` of bank ``k / 2``, and leaves that bank's chain on ``scan_out[k]``.
 A lockup latch (``sg13g2_dllrq_1``, transparent while ``clk`` is low) stands
 where each chain enters its bank and adds no shift cycle. No latch stands
@@ -241,7 +246,7 @@ where a chain leaves, because one would open half a period late and miss the
 4.3 ns budget of ``scan_out`` in mode ``func``. The two flip-flops of the
 reset synchronizer are in no chain.
 
-.. list-table:: Scan chains (``make check-scan-shift``, run signoff-11)
+.. list-table:: Scan chains (``make check-scan-shift``, run signoff-15)
    :header-rows: 1
 
    * - chain
@@ -249,18 +254,18 @@ reset synchronizer are in no chain.
      - flip-flops
    * - 0, 1
      - ``u_bank0`` chains 0, 1
-     - 2,689 each
+     - 2,692 and 2,693
    * - 2, 3
      - ``u_bank1`` chains 0, 1
-     - 2,689 each
+     - 2,692 and 2,693
    * - 4, 5
      - ``u_bank2`` chains 0, 1
-     - 2,689 each
+     - 2,692 each
    * - 6, 7
      - ``u_bank3`` chains 0, 1
-     - 2,689 each
+     - 2,692 each
 
-No chain inverts its data. A load takes 2,689 shift cycles, 107.6 us at the
+No chain inverts its data. A load takes 2,693 shift cycles, 107.7 us at the
 shift period of 40 ns.
 
 The test controls are used as follows:
@@ -305,20 +310,20 @@ Sign-off's power figure is taken from the testbench's workload run
 netlist with extracted parasitics, and counts each bank at the power of the
 sign-off run of the bank.
 
-.. list-table:: Power and static IR drop (runs signoff-11, ``make check-ir``)
+.. list-table:: Power and static IR drop (runs signoff-15, ``make check-ir``)
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - workload power, block with its four banks
-     - 114.76 mW
+     - 115.44 mW
      -
    * - static IR drop on VDD, bank and top summed
-     - 0.210%
+     - 0.250%
      - 3%, 1.5% a level
    * - static IR drop on VSS, bank and top summed
-     - 0.190%
+     - 0.195%
      - 3%, 1.5% a level
 
 The IR-drop figures assume ideal supplies at every TopMetal2 pin shape, as
@@ -327,10 +332,9 @@ described under `Supplies`_.
 Open items and known limits
 ---------------------------
 
-Both levels end SIGNOFF PASS on the release layouts (runs signoff-10 and
-signoff-11) and in ``signoff run --release`` (run release-1.0). Every own
-check of the project passes, and signoff/pending is empty. The limits that
-remain are these.
+Both levels end SIGNOFF PASS on the layouts of release 1.0.1 (runs
+signoff-12 and signoff-15). Every own check of the project passes, and
+signoff/pending is empty. The limits that remain are these.
 
 .. list-table::
    :header-rows: 1
@@ -340,16 +344,17 @@ remain are these.
      - run
    * - flat setup margin on the top's inputs
      - Flat, ``prom_cmd_ready`` reaches a register of ``u_promotion`` with
-       +0.119 ns at the slow corner, against +0.349 ns for the ``prom_*``
+       +0.083 ns at the slow corner, against +0.203 ns for the ``prom_*``
        inputs with the bank's views (``make port-slack``). The flat
        reference of the input budget is the mean clock arrival over every
-       register, and the banks' later registers raise it. A parent tree
-       clocked to the top's own registers gains that difference back.
-     - signoff-11
+       register, which the banks' later registers put 0.10 ns after the top
+       registers' own mean. A parent tree clocked to the top's own
+       registers gains that difference back.
+     - signoff-15
    * - clock-path slew at the slow corner
      - The bank's worst clock pin reads 0.187 ns against the SDCs' 0.195 ns
-       (2 pins within 10% below it), the top's 0.194 ns (6 pins).
-     - signoff-11
+       (2 pins within 10% below it), the top's 0.188 ns (6 pins).
+     - signoff-15
    * - the ECO step's view of mode shift
      - The ECO step reads the shift SDC over the func one, so the func
        SDC's exceptions stay in force in its view of mode shift. A delay
@@ -359,13 +364,13 @@ remain are these.
    * - IR drop with ideal supplies
      - Every TopMetal2 pin shape is taken as an ideal supply, which
        understates a real feed (see `Supplies`_).
-     - signoff-11
+     - signoff-15
    * - antenna protection at the top's own input pins
      - The top's own input ports have no antenna cell under their pins, and
        its abstract carries no antenna values. The stricter antenna deck on
        the top's GDS reads no net over 200 but one of the bank's at 200.5,
        but that GDS holds none of the parent's wire into the top's pins.
-     - top-final-06
+     - signoff-15
    * - SDC of the hand-off
      - Both SDCs of the top source the Tcl procedures of the sign-off command
        (/opt/signoff/sdc.tcl) for the mean clock arrival that the budgets
@@ -397,7 +402,7 @@ The results are rebuilt by make from a checkout, with the installed
 /opt/orfs/flow by default, with the ihp-sg13g2 platform), Yosys, OpenSTA,
 KLayout, Verilator, Icarus Verilog and Python 3 on PATH, and the PDK in
 ``$PDK_ROOT/ihp-sg13g2`` (``$PDK_ROOT`` is /opt/pdk by default). The stage
-digests of top-final-07 record OpenROAD 26Q2 and Yosys 0.69. Results are
+digests of top-final-12 record OpenROAD 26Q2 and Yosys 0.69. Results are
 written under build/. A stage runs again only when the content of its inputs
 changes.
 
@@ -422,24 +427,24 @@ results, which has 15 cores and 48 GB of memory.
      - the routed top in build/rci_top, on the bank's views and GDS, and
        its LEF and Liberty views
      - floorplan under a minute, placement 5 min, tree 5 min, routing 40
-       min (top-final-06), final stage with the ECO step 20 min, views 6 min
-       (top-final-07)
+       min (top-final-06), final stage with the ECO step and views 23 min
+       (top-final-12)
    * - ``make signoff``
      - both levels rebuilt where out of date, ``signoff run --record`` on
        the bank and then the top, the project's own checks, one summary
      - with no stage out of date, sign-off took 15 minutes for the bank
-       (signoff-10) and 36 for the top (signoff-11, DRC 2,153 s), on 5 jobs
-       each, and the own checks 18 minutes
+       (signoff-10) and 33 for the top (signoff-15, DRC 1,951 s), on 5 jobs
+       each, and the own checks 14 minutes (signoff-15)
    * - ``make handoff``
      - GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the
        budgets and a manifest in build/handoff; LEF and Liberty in views/
      - seconds (release-1.0)
    * - ``make clock-report``, ``make port-slack``
-     - runs/signoff-11-clocks.rpt, the port slack table of doc/budgets.rst
-     - 155 s with 4 threads, under a minute
+     - runs/signoff-15-clocks.rpt, the port slack table of doc/budgets.rst
+     - 116 s with 4 threads, under a minute (signoff-15)
    * - ``make check-antenna-strict``
      - the stricter antenna deck on one GDS
-     - bank 227 s, top 1,033 s of KLayout (release-1.0)
+     - bank 227 s (release-1.0), top 14 min 22 s (signoff-15)
    * - ``make images``
      - runs/rci_bank.png and runs/rci_top.png
      - not recorded

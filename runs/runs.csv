@@ -56,3 +56,8 @@ both levels from an empty build folder on the repaired RTL (d102262); the bank's
 make signoff on the views of top-final-08: bank PASS; the top stopped on one setup miss of 0.034 ns at a lane 3 clock-gate enable,signoff-12,both,signoff (bank PASS 30; top slack 41 of 42),0.155,0.000,0.059,0,0,382388,19843,4de1d9b
 top final stage again with the lane 3 clock-gate enable drivers widened in the ECO hook,top-final-09,rci_top,final to views,0.288,0.000,0.043,0,0,930121,46105,58175f5
 top sign-off alone on top-final-09 and every own check; budgets fails (pending),signoff-13,rci_top,signoff (PASS 31; own checks PASS but budgets),0.090,0.000,0.045,0,0,930147,,cda565a
+top final stage again: scan_en's port buffer beside its port and delay buffers ahead of the south banks' clock leaves in the ECO hook,top-final-10,rci_top,final to views,0.290,0.000,0.043,0,0,930312,46112,6ab0762
+top sign-off alone on top-final-10 and the own checks; flat timing missed setup by 0.033 ns from prom_cmd_ready (budgets passed),signoff-14,rci_top,signoff (PASS 31; flat timing FAIL),0.091,0.000,0.049,0,0,930312,,794871c
+top final stage again with the inputs repaired against the die's mean clock arrival; flat timing still -0.026 ns (checked before sign-off),top-final-11,rci_top,final to views,0.302,0.000,0.043,0,0,930335,46113,024bed2
+top final stage again with a delay buffer ahead of each promotion-entry clock gate,top-final-12,rci_top,final to views,0.274,0.000,0.043,0,0,930664,46130,39bbb9b
+top sign-off alone on top-final-12 and every own check through the recipe's summary; all pass,signoff-15,rci_top,signoff (PASS 31; own checks PASS),0.161,0.000,0.045,0,0,930664,,7fb4e4b
