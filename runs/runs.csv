@@ -61,3 +61,4 @@ top sign-off alone on top-final-10 and the own checks; flat timing missed setup 
 top final stage again with the inputs repaired against the die's mean clock arrival; flat timing still -0.026 ns (checked before sign-off),top-final-11,rci_top,final to views,0.302,0.000,0.043,0,0,930335,46113,024bed2
 top final stage again with a delay buffer ahead of each promotion-entry clock gate,top-final-12,rci_top,final to views,0.274,0.000,0.043,0,0,930664,46130,39bbb9b
 top sign-off alone on top-final-12 and every own check through the recipe's summary; all pass,signoff-15,rci_top,signoff (PASS 31; own checks PASS),0.161,0.000,0.045,0,0,930664,,7fb4e4b
+release runs of both levels (bank on 32117ea; top on 9e4bec5) and make handoff,release-1.0.1,both,signoff --release (bank PASS 31; top PASS 32) and handoff,0.161,0.000,0.045,0,0,,,9e4bec5

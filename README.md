@@ -125,7 +125,9 @@ level's derates (run view-checks-01). Both levels end SIGNOFF PASS on the
 layouts of release 1.0.1 (signoff-12, signoff-15), every own check passes
 on them, budget conformance at the bank pins and flat timing in every
 placement included, and signoff/pending is empty. CI from a clean clone
-with an empty HOME passed on f630a0f (9 passed, 13 min 47 s).
+with an empty HOME passed on 9e4bec5 (9 passed, 0 failed, 11 min 56 s,
+beside the top's release run); the commits after it change only run
+records and this README.
 
 Open:
 - the top's tree stage hangs each bank's clock where the bank's
