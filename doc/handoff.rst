@@ -297,10 +297,12 @@ in the *Fengcheng-RCI interface specification*, section Registers. The
 field maps of the ports are in its sections Host commands, Write path, and
 Promotions and completions.
 
-A transfer that the fabric starts while ``rst_n`` is low waits and is then
-taken. The condition that this sets on ``ahb_hready`` after power-up is
-given in the specification's section Clock and reset, and a fabric that
-resets its data-phase select to a default slave meets it.
+The slave needs no condition on ``ahb_hready`` around reset, so
+``ahb_hready`` may be tied to ``ahb_hreadyout`` where the engine is the only
+slave. A transfer whose address phase completes before the engine leaves
+reset is not taken, and its data phase ends with OKAY (specification,
+section Clock and reset). A fabric shared with other slaves must therefore
+not address the engine while ``rst_n`` is low.
 
 Power and IR drop
 -----------------

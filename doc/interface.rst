@@ -54,15 +54,14 @@ reset, and ``host_cmd_ready`` and ``wr_evt_ready`` rise on the 514th.
      - normal
 
 ``ahb_hreadyout`` rises on the third rising edge of ``clk`` after ``rst_n``
-rises, one cycle after the synchronized release, and a transfer whose address
-phase is presented before then waits and is then taken. This holds also when
-the fabric completes the address phase while ``rst_n`` is low, since the
-slave keeps the address phase of a transfer in registers that reset does not
-clear. They load at every rising edge with ``ahb_hready`` high, so after
-power-up ``ahb_hready`` must be high at one rising edge before the first
-transfer to the engine, as a fabric in reset gives it. A command accepted
-before a reset receives no response. A transfer presented
-in the cycle that asserts ``rst_n`` may or may not be taken. A completion that
+rises (R3), one cycle after the synchronized release. A transfer whose
+address phase completes at the second rising edge (R2) or later waits and is
+then taken. The slave takes no transfer while the engine is in reset, so a
+transfer whose address phase completes before R2, or whose data phase is
+open when ``rst_n`` is asserted, ends on the fourth rising edge with OKAY and
+has no effect, and a read returns 0. A fabric shared with other slaves must
+not address the engine while ``rst_n`` is low. A command accepted before a
+reset receives no response. A completion that
 is ignored is not counted or flagged. SRAM contents are not reset, and the
 sweep clears them. Fills are disabled after every reset until software sets
 ``CTRL.FILL_EN``, because host writes and promotions that were in flight
@@ -477,9 +476,9 @@ bank's table has no free entry, the write is untracked: the bitmap and stale
 masks are updated in the same way, no entry is allocated, and the write id is
 recorded in that bank's untracked set. A bank with untracked writes refuses
 every insert. A write start that finds the table full while an insert, a
-write end or a completion of its bank is in flight waits up to 6 cycles for
-their outcomes, and the bank's host commands, admission inserts and age
-operations wait with it.
+write end or a completion of its bank is in flight waits for their outcomes
+(up to 6 cycles), and the bank's completions, host commands, admission
+inserts and age operations wait with it.
 
 A write end whose id is in its bank's untracked set clears it, whatever its
 key. Any other write
@@ -496,7 +495,9 @@ engine's promotion credits. A host insert that finds no credit is answered
 REFUSED, and an admission insert waits for one, so a stalled data mover never
 blocks host commands. A credit held by an insert in flight, in any bank, is
 given back when that insert is not INSERTED, so a host insert that finds no
-free credit while one is held that way waits up to 6 cycles for the outcome.
+free credit while one is held that way waits for the outcomes of the credits
+held at that moment (up to 7 cycles). Credits claimed later do not extend the
+wait.
 
 .. list-table:: ``prom_cmd_data``
    :header-rows: 1

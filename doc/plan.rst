@@ -160,8 +160,9 @@ inserts and 5% invalidates, each bank sees 0.25 host commands and 0.125 write
 events a cycle. Every promotion ends in a completion, and every key that the
 admission filter passes becomes an admission insert, so completions and
 admission inserts take slots at the rate at which promotions can be issued.
-The 8 credits bound that rate to 8 promotions per data mover latency, which
-is one every 64 cycles for the whole engine at 512 cycles. About 0.125 of
+A bank's fills may hold half of its table, so at most 64 promotions are in
+flight, one every 8 cycles for the whole engine at a data mover latency of
+512 cycles. About 0.125 of
 these operations can write the single-port SRAMs, and each blocks one later
 slot for reading operations, so each bank needs about 0.55 to 0.6 issue slots
 a cycle.

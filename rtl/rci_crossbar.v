@@ -85,8 +85,7 @@ module rci_crossbar #(
     wire [3:0] admit_reserve;
     wire [3:0] host_credit_request;
     wire [3:0] host_credit;
-    wire [3:0] host_wait;
-    wire [3:0] bank_credit_pending;
+    wire [23:0] bank_credit_history;
     wire [3:0] bank_credit_return;
 
     // admission slot
@@ -142,10 +141,8 @@ module rci_crossbar #(
     assign host_credit[2] = more_than[claimed2];
     assign host_credit[3] = more_than[claimed3];
 
-    // a host insert left without a credit waits while a credit is in flight
-    // or was claimed ahead of it in this cycle, since that insert's outcome
-    // may give it back; it is refused only when none is free or in flight.
-    assign host_wait = host_credit_request & ~host_credit & {4{(|bank_credit_pending) | more_than[0]}};
+    // credits reserved 1 to 6 cycles ago, whose outcomes are still to come
+    wire [5:0] credit_in_flight = bank_credit_history[5:0] | bank_credit_history[11:6] | bank_credit_history[17:12] | bank_credit_history[23:18];
 
     wire [3:0] host_reserved = host_credit_request & host_credit;
     wire [2:0] reserved_total = {2'd0, admit_takes} + {2'd0, host_reserved[0]} + {2'd0, host_reserved[1]} + {2'd0, host_reserved[2]} + {2'd0, host_reserved[3]};
@@ -195,9 +192,10 @@ module rci_crossbar #(
                 .age_grant           (age_grant[n]),
                 .host_credit_request (host_credit_request[n]),
                 .host_credit         (host_credit[n]),
-                .host_wait           (host_wait[n]),
+                .credit_claimed      (more_than[0]),
+                .credit_in_flight    (credit_in_flight),
                 .credit_return       (bank_credit_return[n]),
-                .credit_pending      (bank_credit_pending[n]),
+                .credit_history      (bank_credit_history[6*n +: 6]),
                 .untracked_any       (untracked_any[n]),
                 .req_valid           (req_valid[n]),
                 .req_op              (req_op[3*n +: 3]),

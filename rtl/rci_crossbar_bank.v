@@ -38,9 +38,10 @@ module rci_crossbar_bank #(
 
     output wire         host_credit_request,
     input  wire         host_credit,
-    input  wire         host_wait,
+    input  wire         credit_claimed,
+    input  wire [5:0]   credit_in_flight,
     output wire         credit_return,
-    output wire         credit_pending,
+    output wire [5:0]   credit_history,
     output reg          untracked_any,
 
     output reg          req_valid,
@@ -191,17 +192,22 @@ module rci_crossbar_bank #(
 
     // a write start that finds the table full while an operation of this
     // bank that can give an entry back is in flight, and a host insert that
-    // finds no credit while another insert's credit is in flight (host_wait),
-    // wait for those outcomes, which serial execution would see. The sources
-    // below a waiting one are held meanwhile.
+    // finds no credit while an insert's credit is in flight (host_wait), wait
+    // for those outcomes, which serial execution would see. The sources below
+    // a waiting one are held meanwhile, and completions with a waiting write
+    // start, so that no grant after the wait began can extend it.
+    reg  event_waiting;
+    wire host_wait;
+
     wire event_wait = ~event_end & ~tracked & table_pending;
 
-    wire grant_completion = completion_eligible;
-    wire grant_event = event_eligible & ~event_wait & ~completion_eligible;
-    wire host_turn = host_eligible & ~event_eligible & ~completion_eligible;
+    wire grant_completion = completion_eligible & ~event_waiting;
+    wire event_turn = event_eligible & ~grant_completion;
+    wire grant_event = event_turn & ~event_wait;
+    wire host_turn = host_eligible & ~event_eligible & ~grant_completion;
     wire grant_host = host_turn & ~host_wait;
-    wire grant_admit = admit_eligible & ~host_eligible & ~event_eligible & ~completion_eligible;
-    wire grant_age = age_eligible & ~admit_eligible & ~host_eligible & ~event_eligible & ~completion_eligible;
+    wire grant_admit = admit_eligible & ~host_eligible & ~event_eligible & ~grant_completion;
+    wire grant_age = age_eligible & ~admit_eligible & ~host_eligible & ~event_eligible & ~grant_completion;
     wire grant_any = grant_completion | grant_event | grant_host | grant_admit | grant_age;
 
     // the request register's clock also runs in a cycle that waits; it then
@@ -252,11 +258,55 @@ module rci_crossbar_bank #(
         end
     endgenerate
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_waiting <= 1'b0;
+        end else begin
+            event_waiting <= event_turn & event_wait;
+        end
+    end
+
     // promotion credits
     wire refuse_common = ~fill_en | untracked_any;
 
     assign host_credit_request = host_turn & host_insert & ~refuse_common;
     assign admit_reserve = grant_admit & ~refuse_common;
+
+    // a host insert left without a credit waits for the outcomes of the
+    // credits held when it first found none: one claimed ahead of it in that
+    // cycle is known 7 cycles later, one reserved k + 1 cycles before it
+    // (credit_in_flight[k]) 6 - k cycles later. Claims made after that
+    // cycle do not extend the wait.
+    reg       credit_waiting;
+    reg [2:0] credit_wait_left;
+
+    wire credit_short = host_credit_request & ~host_credit;
+    wire credit_wait_start = credit_short & ~credit_waiting & (credit_claimed | (|credit_in_flight));
+
+    wire [2:0] credit_wait_first = credit_claimed ? 3'd6
+                                 : credit_in_flight[0] ? 3'd5
+                                 : credit_in_flight[1] ? 3'd4
+                                 : credit_in_flight[2] ? 3'd3
+                                 : credit_in_flight[3] ? 3'd2
+                                 : credit_in_flight[4] ? 3'd1
+                                 : 3'd0;
+
+    assign host_wait = credit_short & (credit_waiting ? (credit_wait_left != 3'd0) : credit_wait_start);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credit_waiting <= 1'b0;
+            credit_wait_left <= 3'd0;
+        end else if (grant_host) begin
+            credit_waiting <= 1'b0;
+            credit_wait_left <= 3'd0;
+        end else if (credit_wait_start) begin
+            credit_waiting <= 1'b1;
+            credit_wait_left <= credit_wait_first;
+        end else if (credit_wait_left != 3'd0) begin
+            credit_wait_left <= credit_wait_left - 3'd1;
+        end
+    end
 
     wire host_refuse = refuse_common | ~host_credit;
     wire reserve = (host_credit_request & host_credit) | admit_reserve;
@@ -428,7 +478,7 @@ module rci_crossbar_bank #(
     end
 
     assign credit_return = reserved_history[5] & ~ret_fill;
-    assign credit_pending = |reserved_history;
+    assign credit_history = reserved_history;
 
     // table credits, an entry taken in one cycle is added in the next. An
     // insert sent to the bank takes an entry until its response, which keeps

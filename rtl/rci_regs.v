@@ -76,10 +76,11 @@ module rci_regs (
     wire take_error = transfer & ~legal;
 
     // data phase
-    // the address phase is held until the data phase ends, in registers
-    // without reset, because a fabric shared with other slaves can complete
-    // an address phase to the engine while rst_n is low. They load at every
-    // edge with ahb_hready high, which a fabric in reset gives.
+    // the address phase registers have no reset, so that one completed on a
+    // shared fabric in the cycle that the engine leaves reset is kept. While
+    // the engine is in reset they clear at every edge with ahb_hready low,
+    // which drops their power-up state and any address phase completed
+    // before the engine leaves reset.
     wire [10:0] select = {hit_errors, hit_promotions, hit_admit_inserts, hit_admit_drops, hit_host_cmds, hit_init_heat, hit_age_interval, hit_halve_interval, hit_admit_thresh, hit_status, hit_ctrl};
 
     always @(posedge clk) begin
@@ -88,12 +89,15 @@ module rci_regs (
             data_error <= ahb_hsel & ahb_htrans[1] & ~legal;
             data_write <= ahb_hwrite;
             data_select <= select;
+        end else if (!rst_n) begin
+            data_valid <= 1'b0;
+            data_error <= 1'b0;
         end
     end
 
     // response
-    // an illegal transfer taken in reset starts its ERROR response on the
-    // first edge after the release, the only time out of reset that
+    // an illegal transfer taken as the engine leaves reset starts its ERROR
+    // response on the next edge, the only time out of reset that
     // ahb_hreadyout and ahb_hresp are both low.
     wire late_error = data_error & ~ahb_hreadyout & ~ahb_hresp;
 
