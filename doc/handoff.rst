@@ -299,9 +299,9 @@ Promotions and completions.
 
 The slave needs no condition on ``ahb_hready`` around reset, so
 ``ahb_hready`` may be tied to ``ahb_hreadyout`` where the engine is the only
-slave. A transfer whose address phase completes before the engine leaves
-reset is not taken, and its data phase ends with OKAY (specification,
-section Clock and reset). A fabric shared with other slaves must therefore
+slave. A transfer whose address phase completes while ``rst_n`` is low is not
+taken, and its data phase ends with OKAY (specification, section Clock and
+reset). A fabric shared with other slaves must therefore
 not address the engine while ``rst_n`` is low.
 
 Power and IR drop

@@ -54,14 +54,14 @@ reset, and ``host_cmd_ready`` and ``wr_evt_ready`` rise on the 514th.
      - normal
 
 ``ahb_hreadyout`` rises on the third rising edge of ``clk`` after ``rst_n``
-rises (R3), one cycle after the synchronized release. A transfer whose
-address phase completes at the second rising edge (R2) or later waits and is
-then taken. The slave takes no transfer while the engine is in reset, so a
-transfer whose address phase completes before R2, or whose data phase is
-open when ``rst_n`` is asserted, ends on the fourth rising edge with OKAY and
-has no effect, and a read returns 0. A fabric shared with other slaves must
-not address the engine while ``rst_n`` is low. A command accepted before a
-reset receives no response. A completion that
+rises, one cycle after the synchronized release. A transfer whose address
+phase completes on the first rising edge after ``rst_n`` rises or later waits
+and is then taken. The slave takes no transfer while ``rst_n`` is low, so a
+transfer whose address phase completes then, or whose data phase is open
+when ``rst_n`` is asserted, ends on the fourth rising edge after ``rst_n``
+rises with OKAY and has no effect, and a read returns 0. A fabric shared with
+other slaves must not address the engine while ``rst_n`` is low. A command
+accepted before a reset receives no response. A completion that
 is ignored is not counted or flagged. SRAM contents are not reset, and the
 sweep clears them. Fills are disabled after every reset until software sets
 ``CTRL.FILL_EN``, because host writes and promotions that were in flight

@@ -49,6 +49,7 @@ module rci_regs (
     reg  [31:0] promotions;
     reg  [3:0]  errors;
 
+    reg         data_loaded;
     reg         data_valid;
     reg         data_error;
     reg         data_write;
@@ -77,19 +78,20 @@ module rci_regs (
 
     // data phase
     // the address phase registers have no reset, so that one completed on a
-    // shared fabric in the cycle that the engine leaves reset is kept. While
-    // the engine is in reset they clear at every edge with ahb_hready low,
-    // which drops their power-up state and any address phase completed
-    // before the engine leaves reset.
+    // shared fabric at R1 is kept until the engine leaves reset. While the
+    // engine is in reset they clear at every edge with ahb_hready low that
+    // does not follow a load, which drops their power-up state and any
+    // address phase completed while rst_n is low.
     wire [10:0] select = {hit_errors, hit_promotions, hit_admit_inserts, hit_admit_drops, hit_host_cmds, hit_init_heat, hit_age_interval, hit_halve_interval, hit_admit_thresh, hit_status, hit_ctrl};
 
     always @(posedge clk) begin
+        data_loaded <= ahb_hready;
         if (ahb_hready) begin
             data_valid <= ahb_hsel & ahb_htrans[1] & legal;
             data_error <= ahb_hsel & ahb_htrans[1] & ~legal;
             data_write <= ahb_hwrite;
             data_select <= select;
-        end else if (!rst_n) begin
+        end else if (!rst_n && !data_loaded) begin
             data_valid <= 1'b0;
             data_error <= 1'b0;
         end
