@@ -97,7 +97,8 @@ under ``make model``.
      - Holding a host insert without a promotion credit blocks every bank's
        host queue while ``prom_cmd_ready`` is low.
      - The credit is reserved at issue, and a host insert without one is
-       REFUSED. Admission inserts wait.
+       REFUSED once the outcomes of the credits held when it found none are
+       known. Admission inserts wait.
      - ``review`` (``prom_cmd_ready`` low for 1,000 cycles)
    * - DR-12
      - minor
@@ -145,8 +146,10 @@ under ``make model``.
        was answered and lost.
      - The slave serves during the sweep, and ``ahb_hreadyout`` is low until
        one cycle after the synchronized release, so the first transfer
-       waits. The slave holds the address phase in registers that reset
-       does not clear, so a transfer whose address phase a shared bus
-       completes while ``rst_n`` is low waits and is then taken.
+       waits. An address phase that the bus completes on the first edge
+       after ``rst_n`` rises is kept until the engine leaves reset and is
+       taken. One completed while ``rst_n`` is low is not taken and ends
+       with OKAY, since a slave that kept it would also keep its power-up
+       state where ``ahb_hready`` is tied to ``ahb_hreadyout``.
      - ``ordering``; ``reset`` (SR-4 shared bus cases, address phase from
        3 edges before R1 to R4)

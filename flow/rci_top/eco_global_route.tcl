@@ -1,16 +1,9 @@
-# Removal on rst_n in mode shift. The ECO step reads the shift SDC over the
-# func one, so the func SDC's false hold path from rst_n stays in its view
-# of mode shift, where sign-off times it: on the layout of top-final-06
-# sign-off read removal at the two stages of u_reset_sync missing by
-# 0.200 ns at slow, 0.126 ns at typical and 0.087 ns at fast (shift, rst_n
-# at its minimum input delay), while the step's shift hold read +0.050 ns.
-# The stages' reset pins therefore get a delay cell of their own beside the
-# first stage, inserted where the step buffers macro outputs, once the
-# detailed placer is set up and the incremental global router follows
-# each edit. sg13g2_dlygate4sd3_1 adds about 0.54 ns at slow and 0.24 ns
-# at fast (Liberty, smallest load). rst_n asserts the reset asynchronously
-# and the func SDC bounds it only by 8.51 ns, so the delay costs no other
-# check.
+# reset synchronizer delay
+# The ECO step reads the shift SDC over the func one, so the func SDC's
+# false hold path from rst_n hides removal at the synchronizer in mode
+# shift from its repair. The two stages' reset pins therefore get a delay
+# cell of their own (sg13g2_dlygate4sd3_1, about 0.54 ns at slow). The func
+# SDC bounds rst_n only by one period, so the delay costs no other check.
 proc eco_delay_reset_sync {} {
   set block [ord::get_db_block]
   set pins {}
@@ -36,13 +29,10 @@ proc eco_delay_reset_sync {} {
   puts "eco: [$delay getName] (sg13g2_dlygate4sd3_1) before the reset pins of u_reset_sync"
 }
 
-# Enables of the response merge's lane 3 clock gates. Their drivers stand
-# about 330 um from the gates, and on the layout of top-final-08 the step
-# read g_row[2]'s enable (a sg13g2_nor3_1 into 89 fF, 1.76 ns slew) at
-# +0.01 ns before its repair and predicted +0.102 ns after it, where
-# sign-off's extraction of the result read -0.034 ns. Each x1 driver of
-# those enables is therefore widened to x2 before the repair, so that the
-# path no longer depends on the step's estimate of a rerouted net.
+# lane 3 clock-gate enables
+# Their x1 drivers stand about 330 um from the gates, where the step's
+# estimate of a rerouted net has read the path 0.14 ns kinder than
+# sign-off. Each is widened to x2 before the repair.
 proc eco_widen_lane3_enables {} {
   set block [ord::get_db_block]
   foreach row {0 1 2 3 4 5 6 7} {
@@ -68,15 +58,12 @@ proc eco_widen_lane3_enables {} {
   }
 }
 
-# The port buffer of scan_en. Placement put it where the scan-enable pins
-# of the whole top pulled it, and the scan branches to the banks and the
-# buffer of the top's own loads were added at the south edge afterwards,
-# so on the layout of top-final-09 it stood 926 um north of its port,
-# with a 0.23 pF wire on each side (0.67 ns at slow). With the branches,
-# scan_en reached the banks 0.245 to 0.386 ns after their budget of 5.6 ns
-# in mode func (run signoff-13). The buffer moves beside its port and is
-# legalized alone. The step keeps the extraction of its two nets, so its
-# own timing reads them as before; both are routed again.
+# scan_en port buffer
+# Placement puts it among the top's scan-enable pins, before place.tcl
+# moves those behind a buffer of their own at the south edge, so it can
+# stand far from its port and cost the banks' scan_en budget. It moves
+# beside its port and is legalized alone, and both its nets are routed
+# again.
 proc eco_scan_enable_port_buffer {} {
   set block [ord::get_db_block]
   set port [$block findBTerm scan_en]
@@ -106,28 +93,16 @@ proc eco_scan_enable_port_buffer {} {
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double(abs($x1 - $x) + abs($y1 - $y)) / $dbu}]]
 }
 
-# Clock balance of the banks. The tree stage hangs each bank's clock pin
-# where its registers' mean (the pin's arrival plus the bank's mean
-# latency, which the view session writes) meets the top registers' mean,
-# but it found no tap late enough for the south banks: at the tree stage
-# u_bank2 and u_bank3 came out 0.181 and 0.212 ns early, and on the routed
-# layout of top-final-09 they were 0.242 and 0.086 ns early at slow, while
-# u_bank0 and u_bank1 were 0.137 and 0.149 ns late (run signoff-13, flat).
-# Early banks break their budgets: rsp_* hold (the top's return registers
-# clocked after the bank), and the scan_in* lockup latches, clocked by
-# the top's tree, against the bank's mean.
-#
-# With the figures of signoff-13, a bank's mean from the first to the
-# second figure of ::eco_bank_lead after the top registers' mean at slow,
-# as this step reads it (about 0.02 ns below the flat figure), keeps every
-# group of every placement within its budget: the low end is set by
-# scan_in* of u_bank0 (0.05 ns margin at +0.137) and rsp_* hold of u_bank2
-# (about 0 ns of lead at fast), the high end by rsp_* setup of u_bank3
-# and req_* hold of u_bank0. A bank whose mean, from sign-off's
-# extraction, lies below the window's lower end gets sg13g2_buf_8 delay
-# buffers ahead of its clock leaf, one at a time, until it lies in the
-# window; each adds about 0.1 ns at slow and 0.04 ns at fast. No bank is
-# made earlier.
+# bank clock balance
+# The tree stage hangs each bank's clock pin where the bank registers' mean
+# (the pin's arrival plus the bank's mean latency from its view session)
+# meets the top registers' mean, but it may find no tap late enough. A bank
+# clocked before the top's registers breaks its rsp_* hold and scan_in*
+# budgets. A bank whose mean lies below the window's lower end, as read
+# from sign-off's extraction at slow, gets sg13g2_buf_8 delay buffers ahead
+# of its clock leaf, one at a time, about 0.1 ns each. The upper end is set
+# by rsp_* setup and req_* hold; a bank beyond it is reported and left to
+# the budget check. No bank is made earlier.
 set ::eco_bank_lead {0.10 0.30}
 
 proc eco_bank_clock_arrival {bank corner} {
@@ -181,7 +156,7 @@ proc eco_delay_bank_clocks {} {
       set lead [eco_bank_lead $bank slow]
     }
     if {$lead > $high} {
-      error "eco: $bank clocked [format %+.3f $lead] ns from the top registers' mean, over [format %.3f $high] ns"
+      puts [format "eco: %s clocked %+.3f ns from the top registers' mean, over %.3f ns" $bank $lead $high]
     }
     if {$count} {
       puts [format "eco: %s behind %d delay buffers, now %+.3f ns at slow, %+.3f ns at fast" \
@@ -190,21 +165,14 @@ proc eco_delay_bank_clocks {} {
   }
 }
 
-# Inputs against the die's mean. The top's SDC counts each input delay
-# from the mean clock arrival at the registers of the layout that it times.
-# This step times the top with the banks' views, so that mean is the top
-# registers', while flat timing of both levels counts from the mean over
-# every register of the die, the banks' too. With the banks clocked after
-# the top's registers, the flat reference is later: on the layout of
-# top-final-10 it was 3.324 ns at slow against the top's 3.220 ns, and
-# flat timing read -0.033 ns from prom_cmd_ready to
-# u_promotion.g_entry[0].data[26] at slow func, where this step had
-# predicted +0.10 ns and sign-off, with the views, passed. The func SDC is
-# therefore read once more for the repair, with each maximum input delay
-# raised by the difference of the two means at slow: the banks' leads over
-# the top registers' mean, weighted by their register counts (those of the
-# bank's netlist). The shift SDC that the step reads after the repair
-# sets the delays as they are.
+# inputs against the die's mean
+# Flat timing counts each input delay from the mean clock arrival over
+# every register of the die, the banks' too, while this step counts it from
+# the top registers' mean. The func SDC is therefore read once more for the
+# repair, with each maximum input delay raised by the difference of the two
+# means at slow, reckoned from the banks' leads and their register counts.
+# The shift SDC that the step reads after the repair sets the delays as
+# they are.
 proc eco_bank_registers {} {
   set netlist [file dirname $::env(RCI_BANK_VIEWS)]/6_final.v
   set file [open $netlist]
@@ -245,20 +213,12 @@ proc eco_flat_input_reference {} {
   puts [format "eco: maximum input delays raised by %.3f ns for the repair" $::eco_input_shift]
 }
 
-# Clock of the promotion queue. Its eight entries load from
-# prom_cmd_ready through about 3.7 ns of logic at slow, and their clock
-# gates' outputs reach the entries' registers at about 3.02 ns, 0.20 ns
-# before the top registers' mean. On top-final-11, with the inputs already
-# repaired against the die's mean (eco_flat_input_reference), the step's
-# repair stopped at +0.027 ns on u_promotion.g_entry[0].data[26]
-# (RSZ-0062), and flat timing read -0.026 ns there: the path's cells stand
-# as top-final-10 left them. Paths from the entries' registers have 1.5 ns
-# of setup slack or more (flat, slow func), and the entries load from each
-# other under the same gates. Each entry's clock gate therefore gets one
-# sg13g2_buf_8 ahead of its clock pin, about 0.1 ns at slow, which the
-# setup of every path into the queue gains and its hold, repaired below,
-# loses at fast. The entries' registers then lie nearer the mean, so the
-# port registers' skew does not grow.
+# promotion queue clock
+# The eight entries load from prom_cmd_ready through about 3.7 ns of logic
+# at slow, and their gated clocks arrive about 0.2 ns before the top
+# registers' mean, while paths from the entries have 1.5 ns of slack or
+# more. Each entry's clock gate gets one sg13g2_buf_8 ahead of its clock
+# pin, about 0.1 ns at slow. Hold is repaired after it.
 proc eco_delay_promotion_gates {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
