@@ -29,17 +29,18 @@ proc eco_delay_reset_sync {} {
   puts "eco: [$delay getName] (sg13g2_dlygate4sd3_1) before the reset pins of u_reset_sync"
 }
 
-# lane 3 clock-gate enables
-# Their x1 drivers stand about 330 um from the gates, where the step's
-# estimate of a rerouted net has read the path 0.14 ns kinder than
-# sign-off. Each is widened to x2 before the repair.
-proc eco_widen_lane3_enables {} {
+# far clock-gate enables
+# Enable logic is placed near its fan-in, so many clock-gate enables run
+# 150 um or more from their drivers, and the step's estimate of such a net
+# once it is rerouted has read the path up to 0.35 ns kinder than
+# sign-off. Each x1 driver of a far enable is widened to x2 before the
+# repair.
+proc eco_widen_far_enables {distance} {
   set block [ord::get_db_block]
-  foreach row {0 1 2 3 4 5 6 7} {
-    set gate [$block findInst "u_response_merge.g_lane\\\[3\\\].g_row\\\[$row\\\].u_gate.u_cell"]
-    if {$gate eq "NULL"} {
-      error "eco: no clock gate in row $row of lane 3"
-    }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
     set driver ""
     foreach term [[[$gate findITerm GATE] getNet] getITerms] {
       if {[$term isOutputSignal]} {
@@ -47,15 +48,20 @@ proc eco_widen_lane3_enables {} {
       }
     }
     if {$driver eq ""} {
-      error "eco: no driver of the enable in row $row of lane 3"
+      error "eco: no driver of the enable of [$gate getName]"
     }
     set master [[$driver getMaster] getName]
-    if {![regsub {_1$} $master {_2} wider] || [[ord::get_db] findMaster $wider] eq "NULL"} {
-      continue
-    }
+    if {![regsub {^(sg13g2_.*)_1$} $master {\1_2} wider] || [[ord::get_db] findMaster $wider] eq "NULL"} continue
+    lassign [$gate getLocation] x0 y0
+    lassign [$driver getLocation] x1 y1
+    set span [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    if {$span <= $distance} continue
     replace_cell [$driver getName] $wider
-    puts "eco: [$driver getName] $master to $wider, enable of row $row of lane 3"
+    incr count
+    puts [format "eco: %s %s to %s, enable of %s %.0f um away" [$driver getName] $master $wider \
+      [$gate getName] $span]
   }
+  puts "eco: $count drivers of far clock-gate enables widened"
 }
 
 # scan_en port buffer
@@ -63,7 +69,8 @@ proc eco_widen_lane3_enables {} {
 # moves those behind a buffer of their own at the south edge, so it can
 # stand far from its port and cost the banks' scan_en budget. It moves
 # beside its port and is legalized alone, and both its nets are routed
-# again.
+# again. It drives the five branches to the banks and the top's own, so
+# it is an sg13g2_buf_4.
 proc eco_scan_enable_port_buffer {} {
   set block [ord::get_db_block]
   set port [$block findBTerm scan_en]
@@ -82,6 +89,9 @@ proc eco_scan_enable_port_buffer {} {
   set box [[lindex [$port getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [[$block getCoreArea] yMin]
+  if {[[$buffer getMaster] getName] ne "sg13g2_buf_4"} {
+    replace_cell [$buffer getName] sg13g2_buf_4
+  }
   eco_lock_placed
   $buffer setPlacementStatus PLACED
   $buffer setLocation $x $y
@@ -243,7 +253,7 @@ rename eco_buffer_macro_outputs eco_buffer_macro_outputs_level
 proc eco_buffer_macro_outputs {ratio} {
   eco_buffer_macro_outputs_level $ratio
   eco_delay_reset_sync
-  eco_widen_lane3_enables
+  eco_widen_far_enables 150
   eco_scan_enable_port_buffer
   eco_delay_bank_clocks
   eco_delay_promotion_gates
