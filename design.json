@@ -61,6 +61,8 @@
       "+test=review",
       "+test=ordering",
       "+test=reset",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+5",
       "+test=cases",
       "+test=random +seed=1",
       "+test=random +seed=2"

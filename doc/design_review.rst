@@ -99,7 +99,9 @@ under ``make model``.
      - The credit is reserved at issue, and a host insert without one is
        REFUSED once the outcomes of the credits held when it found none are
        known. Admission inserts wait.
-     - ``review`` (``prom_cmd_ready`` low for 1,000 cycles)
+     - ``review`` (``prom_cmd_ready`` low for 1,000 cycles); ``ordering``
+       (an insert to a fourth bank while three banks take every returned
+       credit)
    * - DR-12
      - minor
      - The budgets used zero-slew SRAM setup and no derate.
@@ -152,4 +154,5 @@ under ``make model``.
        with OKAY, since a slave that kept it would also keep its power-up
        state where ``ahb_hready`` is tied to ``ahb_hreadyout``.
      - ``ordering``; ``reset`` (SR-4 shared bus cases, address phase from
-       3 edges before R1 to R4)
+       5 edges before R1 to R4); ``powerup`` (random start, engine alone on
+       its bus)
