@@ -109,7 +109,7 @@ time at the pin. The table gives the worst pin of each group (inputs: the
 arrival against the input budget; outputs: the needed delay against the
 output budget). A negative margin is an overrun.
 
-.. list-table:: Bank pin groups against their budgets, mode func (run signoff-15)
+.. list-table:: Bank pin groups against their budgets, mode func (run signoff-17)
    :header-rows: 1
 
    * - pins
@@ -118,161 +118,161 @@ output budget). A negative margin is an overrun.
      - fast: budget / figure / margin (ns)
    * - ``req_*``
      - ``u_bank0``
-     - 2.000 / 1.108 / 0.892
-     - -0.200 / -0.094 / 0.106
+     - 2.000 / 0.737 / 1.263
+     - -0.200 / 0.001 / 0.201
    * -
      - ``u_bank1``
-     - 2.000 / 0.696 / 1.304
-     - -0.200 / -0.018 / 0.182
+     - 2.000 / 0.754 / 1.246
+     - -0.200 / -0.017 / 0.183
    * -
      - ``u_bank2``
-     - 2.000 / 1.524 / 0.476
-     - -0.200 / 0.015 / 0.215
+     - 2.000 / 1.457 / 0.543
+     - -0.200 / -0.021 / 0.179
    * -
      - ``u_bank3``
-     - 2.000 / 1.299 / 0.701
-     - -0.200 / 0.004 / 0.204
+     - 2.000 / 1.422 / 0.578
+     - -0.200 / 0.038 / 0.238
    * - ``req_init_heat*``
      - ``u_bank0``
-     - 3.500 / 2.528 / 0.972
-     - -0.200 / 0.426 / 0.626
+     - 3.500 / 2.029 / 1.471
+     - -0.200 / 0.333 / 0.533
    * -
      - ``u_bank1``
-     - 3.500 / 2.660 / 0.840
-     - -0.200 / 0.483 / 0.683
+     - 3.500 / 1.978 / 1.522
+     - -0.200 / 0.313 / 0.513
    * -
      - ``u_bank2``
-     - 3.500 / 1.349 / 2.151
-     - -0.200 / 0.133 / 0.333
+     - 3.500 / 1.085 / 2.415
+     - -0.200 / 0.057 / 0.257
    * -
      - ``u_bank3``
-     - 3.500 / 1.149 / 2.351
-     - -0.200 / 0.126 / 0.326
+     - 3.500 / 1.139 / 2.361
+     - -0.200 / 0.100 / 0.300
    * - ``rsp_*``
      - ``u_bank0``
-     - 3.000 / 2.636 / 0.364
-     - 0.000 / 0.113 / 0.113
+     - 3.000 / 2.617 / 0.383
+     - 0.000 / 0.179 / 0.179
    * -
      - ``u_bank1``
-     - 3.000 / 2.479 / 0.521
-     - 0.000 / 0.092 / 0.092
+     - 3.000 / 2.462 / 0.538
+     - 0.000 / 0.138 / 0.138
    * -
      - ``u_bank2``
-     - 3.000 / 2.108 / 0.892
-     - 0.000 / 0.094 / 0.094
+     - 3.000 / 2.291 / 0.709
+     - 0.000 / 0.115 / 0.115
    * -
      - ``u_bank3``
-     - 3.000 / 2.913 / 0.087
-     - 0.000 / 0.128 / 0.128
+     - 3.000 / 2.657 / 0.343
+     - 0.000 / 0.065 / 0.065
    * - ``rst_n``
      - ``u_bank0``
-     - 3.000 / 1.812 / 1.188
-     - 0.100 / 0.533 / 0.433
+     - 3.000 / 1.875 / 1.125
+     - 0.100 / 0.470 / 0.370
    * -
      - ``u_bank1``
-     - 3.000 / 1.823 / 1.177
-     - 0.100 / 0.537 / 0.437
+     - 3.000 / 1.832 / 1.168
+     - 0.100 / 0.447 / 0.347
    * -
      - ``u_bank2``
-     - 3.000 / 1.430 / 1.570
-     - 0.100 / 0.389 / 0.289
+     - 3.000 / 1.829 / 1.171
+     - 0.100 / 0.427 / 0.327
    * -
      - ``u_bank3``
-     - 3.000 / 1.458 / 1.542
-     - 0.100 / 0.370 / 0.270
+     - 3.000 / 1.998 / 1.002
+     - 0.100 / 0.467 / 0.367
    * - ``scan_en``
      - ``u_bank0``
-     - 5.600 / 5.380 / 0.220
-     - 0.100 / 0.390 / 0.290
+     - 5.600 / 5.488 / 0.112
+     - 0.100 / 0.406 / 0.306
    * -
      - ``u_bank1``
-     - 5.600 / 5.401 / 0.199
-     - 0.100 / 0.396 / 0.296
+     - 5.600 / 5.451 / 0.149
+     - 0.100 / 0.387 / 0.287
    * -
      - ``u_bank2``
-     - 5.600 / 5.073 / 0.527
-     - 0.100 / 0.259 / 0.159
+     - 5.600 / 5.169 / 0.431
+     - 0.100 / 0.278 / 0.178
    * -
      - ``u_bank3``
-     - 5.600 / 5.132 / 0.468
-     - 0.100 / 0.276 / 0.176
+     - 5.600 / 5.251 / 0.349
+     - 0.100 / 0.307 / 0.207
    * - ``scan_in*``
      - ``u_bank0``
-     - 5.000 / 4.923 / 0.077
-     - 0.100 / 4.332 / 4.232
+     - 5.000 / 4.753 / 0.247
+     - 0.100 / 4.267 / 4.167
    * -
      - ``u_bank1``
-     - 5.000 / 4.903 / 0.097
-     - 0.100 / 4.323 / 4.223
+     - 5.000 / 4.767 / 0.233
+     - 0.100 / 4.254 / 4.154
    * -
      - ``u_bank2``
-     - 5.000 / 4.808 / 0.192
-     - 0.100 / 4.270 / 4.170
+     - 5.000 / 4.670 / 0.330
+     - 0.100 / 4.226 / 4.126
    * -
      - ``u_bank3``
-     - 5.000 / 4.765 / 0.235
-     - 0.100 / 4.216 / 4.116
+     - 5.000 / 4.771 / 0.229
+     - 0.100 / 4.271 / 4.171
    * - ``scan_out*``
      - ``u_bank0``
-     - 6.000 / 4.934 / 1.066
-     - 0.000 / 0.413 / 0.413
+     - 6.000 / 4.966 / 1.034
+     - 0.000 / 0.387 / 0.387
    * -
      - ``u_bank1``
-     - 6.000 / 4.867 / 1.133
-     - 0.000 / 0.369 / 0.369
+     - 6.000 / 4.915 / 1.085
+     - 0.000 / 0.393 / 0.393
    * -
      - ``u_bank2``
-     - 6.000 / 4.684 / 1.316
-     - 0.000 / 0.238 / 0.238
+     - 6.000 / 4.646 / 1.354
+     - 0.000 / 0.254 / 0.254
    * -
      - ``u_bank3``
-     - 6.000 / 4.761 / 1.239
-     - 0.000 / 0.264 / 0.264
+     - 6.000 / 4.590 / 1.410
+     - 0.000 / 0.239 / 0.239
 
-On the current top (run signoff-15) every pin of every placement is within
-its budget. The narrowest margins are ``scan_in*`` at ``u_bank0``
-(0.077 ns) and ``rsp_*`` at ``u_bank3`` (0.087 ns) at the slow corner, and
-``rsp_*`` hold at ``u_bank1`` and ``u_bank2`` (0.092 and 0.094 ns) at the
-fast corner. Three things set them (runs/top-final-10.rst): the top's ECO
-step places the banks' registers 0.15 to 0.24 ns after the top registers'
-mean at slow, since ``rsp_*`` hold and the ``scan_in*`` lockup latches
-need the bank no earlier than the top's registers, and ``rsp_*`` setup and
-``req_*`` hold need it no later than about 0.35 ns after them; the port
-buffer of ``scan_en`` stands beside its port; and the top's own inputs are
-repaired against the die's mean.
+On the current top (run signoff-17) every pin of every placement is within
+its budget. The narrowest margins are ``scan_en`` at ``u_bank0`` and
+``u_bank1`` (0.112 and 0.149 ns) at the slow corner, and ``rsp_*`` hold at
+``u_bank3`` (0.065 ns) at the fast corner. Three things set them: the
+top's ECO step places the banks' registers 0.10 to 0.30 ns after the top
+registers' mean at slow (0.14 to 0.26 ns on this layout), since ``rsp_*``
+hold and the ``scan_in*`` lockup latches need the bank no earlier than the
+top's registers, and ``rsp_*`` setup and ``req_*`` hold need it no later;
+the port buffer of ``scan_en`` stands beside its port as an
+``sg13g2_buf_4``; and the top's own inputs are repaired against the die's
+mean.
 
 The table is written by ``scripts/budget_table.py`` from the report of
-``make check-budgets``. The figures of mode shift, and the full report with every group and
-placement at both corners, are in runs/signoff-15-budgets.rpt.
+``make check-budgets``. The figures of mode shift, and the full report with
+every group and placement at both corners, are in
+runs/signoff-17-budgets.rpt.
 
 View against flat
 ~~~~~~~~~~~~~~~~~
 
 The same script times the top once more with the bank's timing views, and
 compares the worst slack through each pin with the flat figure (run
-signoff-15). In mode ``func`` at the slow corner the views read setup
-0.015 to 0.128 ns worse than the flat design at every group but
-``scan_en``: 0.123 to 0.128 ns at ``req_*``, 0.123 to 0.126 ns at
-``scan_out*``, 0.098 to 0.103 ns at ``scan_in*``, 0.073 to 0.092 ns at
-``req_init_heat*`` and ``rst_n``, and 0.029 to 0.032 ns at ``rsp_*``. The
-views time their setup arcs at the 0.25 ns input slew that they allow,
-while the top delivers 0.07 to 0.16 ns at most of these pins, and they
-carry the bank's clock from an ideal pin. At ``scan_en`` the views read
-0.015 to 0.057 ns better than flat. The largest difference is -0.128 ns,
-at ``u_bank2/req_tag[30]`` in mode shift, where the view is the more
-pessimistic. At the fast corner the differences stay within 0.05 ns: the
-views are 0.035 to 0.045 ns kinder at ``scan_out*`` and 0.032 to
-0.047 ns harsher at ``scan_en``. Run view-checks-01 gives the causes that
-the bank's views had before their checks were derated.
+signoff-17). In mode ``func`` at the slow corner the views read setup
+worse than the flat design at every group but ``scan_en``: 0.122 to
+0.311 ns at ``req_*``, 0.137 to 0.139 ns at ``scan_out*``, 0.097 to
+0.099 ns at ``scan_in*``, 0.067 to 0.108 ns at ``req_init_heat*`` and
+``rst_n``, and 0.029 to 0.032 ns at ``rsp_*``. The views time their setup
+arcs at the 0.25 ns input slew that they allow, while the top delivers
+0.07 to 0.12 ns at most of these pins, and they carry the bank's clock from
+an ideal pin. The largest difference is -0.311 ns, at ``u_bank2/req_valid``,
+where the view is the more pessimistic. At ``scan_en`` the views read 0.039
+to 0.058 ns better than flat. At the fast corner the differences stay
+within 0.052 ns: the views are 0.045 to 0.052 ns kinder at ``scan_out*``
+and 0.039 to 0.049 ns harsher at ``scan_en``. Run view-checks-01 gives the
+causes that the bank's views had before their checks were derated.
 
 Flat, the top's input delays count from the register nearest the mean
 over every register of the die, which the banks' later clocks put
-0.104 ns after the top registers' own mean at slow (3.324 against 3.220
-ns, run signoff-14); the top's sign-off, with the views, counts from the
-top registers alone. The ECO step therefore repairs the top's inputs with
-each maximum input delay raised by that difference (runs/top-final-11.rst).
-The flat design's narrowest setup path is +0.083 ns at slow func, from
-``prom_cmd_ready`` into ``u_promotion`` (run signoff-15).
+0.127 ns after the top registers' own mean at slow (3.234 against 3.107
+ns, ``make clock-report``, run signoff-17); the top's sign-off, with the
+views, counts from the top registers alone. The ECO step therefore repairs
+the top's inputs with each maximum input delay raised by its estimate of
+that difference, 0.108 ns on top-final-14. The flat design's narrowest
+setup path is +0.155 ns at slow func, inside the banks (run signoff-17).
 
 Top port budgets
 ----------------
@@ -308,7 +308,7 @@ limits. Each counts from the mean clock arrival at the top's registers.
      - 4.3 / 0.0
      - 16.0
 
-.. list-table:: Worst slack of the top's port groups, mode func (``make port-slack``, run signoff-15)
+.. list-table:: Worst slack of the top's port groups, mode func (``make port-slack``, run signoff-17)
    :header-rows: 1
 
    * - ports
@@ -317,32 +317,32 @@ limits. Each counts from the mean clock arrival at the top's registers.
      - outputs, setup, slow (ns)
      - outputs, hold, fast (ns)
    * - ``host_*``
-     - +0.588
-     - +0.190
-     - +3.013
-     - +0.281
+     - +1.139
+     - +0.126
+     - +3.117
+     - +0.200
    * - ``prom_*``
-     - +0.203
-     - +0.254
-     - +3.570
-     - +0.160
+     - +0.497
+     - +0.239
+     - +3.460
+     - +0.155
    * - ``ahb_*``
-     - +0.769
-     - +0.102
-     - +0.160
-     - +0.233
+     - +0.531
+     - +0.116
+     - +0.334
+     - +0.236
    * - ``wr_*``
-     - +1.268
-     - +0.282
-     - +2.830
-     - +0.205
+     - +1.526
+     - +0.056
+     - +3.183
+     - +0.109
    * - ``scan_*``
-     - +0.753
-     - +0.319
-     - +0.845
-     - +0.611
+     - +0.422
+     - +0.311
+     - +0.930
+     - +0.573
 
-In mode shift every group has at least 19.4 ns of setup slack at the slow
+In mode shift every group has at least 19.7 ns of setup slack at the slow
 corner, and the same hold slack as in mode ``func`` or more. Sign-off's
 slack check judges these paths; the table only shows where each interface
 stands.

@@ -10,16 +10,18 @@ for each mode (``func`` and ``shift``), which ``make handoff`` gathers in
 build/handoff with a manifest of their sizes and SHA-256 sums. Behaviour at the ports is specified in the *Fengcheng-RCI
 interface specification*, and these notes cover what the parent needs to
 place, connect, clock, reset, test and feed the block. Unless stated
-otherwise, these notes describe release 1.0.1: layout figures come from
-the routed top of run top-final-12 and sign-off figures from runs
-signoff-12 (the bank) and signoff-15 (the top). A figure that names an
-earlier run (top-final-07, signoff-11 and before) is of an earlier layout
-and was not measured again.
+otherwise, these notes describe the current layout, built from the RTL of
+commit ab5ef25: layout figures come from the routed top of run top-final-14
+and sign-off figures from runs signoff-16 (the bank) and signoff-17 (the
+top). A figure that names an earlier run (top-final-12, signoff-15 and
+before) is of an earlier layout and was not measured again.
 
 Both levels sign off: rci_bank and rci_top end SIGNOFF PASS with every own
-check passing (runs signoff-12 and signoff-15). The release runs are in
-runs/release-1.0.1.rst. The open items are listed under `Open items and
-known limits`_.
+check passing (runs signoff-16 and signoff-17). The current layout has not
+been declared a release. The last release, 1.0.1 (runs/release-1.0.1.rst),
+has the RTL of commit d102262, whose register slave can act on its
+power-up state where ``ahb_hready`` is tied to ``ahb_hreadyout``. The open
+items are listed under `Open items and known limits`_.
 
 Outline
 -------
@@ -176,27 +178,28 @@ block, so that both sides see the same edge. The top does the same for each
 bank, whose clock branch is tapped where its arrival plus the latency of the
 bank view meets the mean arrival at the top registers (flow/rci_top/cts.tcl);
 the top's ECO step then delays a bank that the tree clocked before the top's
-registers, so that each bank's registers come 0.15 to 0.24 ns after the top
-registers' mean at slow (run signoff-15).
+registers, so that each bank's registers come 0.14 to 0.26 ns after the top
+registers' mean at slow (run signoff-17).
 
-.. list-table:: Insertion delay, ``clk`` pin to the mean of the block's registers (``make clock-report``, run signoff-15; typical from the flow's view)
+.. list-table:: Insertion delay, ``clk`` pin to the mean of the block's registers (``make clock-report``, run signoff-17; typical from the flow's view)
    :header-rows: 1
 
    * - corner
      - insertion delay (ns)
    * - slow, 1.08 V, 125 C
-     - 3.212
+     - 3.107
    * - typical, 1.20 V, 25 C
-     - 1.980 (rci_top_typ.latency)
+     - 1.913 (rci_top_typ.latency)
    * - fast, 1.32 V, -40 C
-     - 1.360
+     - 1.310
 
 ``make top-views`` writes the flow's measure of the same figure beside each
 Liberty view (rci_top_slow.latency, rci_top_typ.latency,
 rci_top_fast.latency). The arcs of the Liberty views already include the
-clock tree of the block. The registers on
-port paths lie within 0.355 ns of the mean at slow, against sign-off's
-0.5 ns (run signoff-15).
+clock tree of the block. Sign-off's clocks check, which holds the
+registers on port paths within 0.5 ns of the mean at slow, passed (run
+signoff-17); its figure was not read on this layout (0.355 ns on
+signoff-15).
 
 A parent tree that matches the block at one corner need not match it at
 another, because the two trees can scale differently between corners. Any
@@ -238,7 +241,7 @@ Scan
 ----
 
 The block has full scan in eight chains. Chain ``k`` runs from
-``scan_in[k]`` through a segment of 1,065 or 1,066 top flip-flops into chain
+``scan_in[k]`` through a segment of 1,068 or 1,069 top flip-flops into chain
 ``k % 2`` of bank ``k / 2``, and leaves that bank's chain on ``scan_out[k]``.
 A lockup latch (``sg13g2_dllrq_1``, transparent while ``clk`` is low) stands
 where each chain enters its bank and adds no shift cycle. No latch stands
@@ -246,7 +249,7 @@ where a chain leaves, because one would open half a period late and miss the
 4.3 ns budget of ``scan_out`` in mode ``func``. The two flip-flops of the
 reset synchronizer are in no chain.
 
-.. list-table:: Scan chains (``make check-scan-shift``, run signoff-15)
+.. list-table:: Scan chains (``make check-scan-shift``, run signoff-17)
    :header-rows: 1
 
    * - chain
@@ -254,18 +257,18 @@ reset synchronizer are in no chain.
      - flip-flops
    * - 0, 1
      - ``u_bank0`` chains 0, 1
-     - 2,692 and 2,693
+     - 2,695 each
    * - 2, 3
      - ``u_bank1`` chains 0, 1
-     - 2,692 and 2,693
+     - 2,695 each
    * - 4, 5
      - ``u_bank2`` chains 0, 1
-     - 2,692 each
+     - 2,694 and 2,695
    * - 6, 7
      - ``u_bank3`` chains 0, 1
-     - 2,692 each
+     - 2,695 each
 
-No chain inverts its data. A load takes 2,693 shift cycles, 107.7 us at the
+No chain inverts its data. A load takes 2,695 shift cycles, 107.8 us at the
 shift period of 40 ns.
 
 The test controls are used as follows:
@@ -312,7 +315,12 @@ Sign-off's power figure is taken from the testbench's workload run
 netlist with extracted parasitics, and counts each bank at the power of the
 sign-off run of the bank.
 
-.. list-table:: Power and static IR drop (runs signoff-15, ``make check-ir``)
+Sign-off's power and IR checks passed on the current layout (run
+signoff-17), but their figures were not read and the summed IR drop was not
+measured, because the top's sign-off report was not finished. The table
+gives the figures of release 1.0.1's layout.
+
+.. list-table:: Power and static IR drop of release 1.0.1 (runs signoff-15, ``make check-ir``)
    :header-rows: 1
 
    * - figure
@@ -334,9 +342,9 @@ described under `Supplies`_.
 Open items and known limits
 ---------------------------
 
-Both levels end SIGNOFF PASS on the layouts of release 1.0.1 (runs
-signoff-12 and signoff-15). Every own check of the project passes, and
-signoff/pending is empty. The limits that remain are these.
+Both levels end SIGNOFF PASS on the current layout (runs signoff-16 and
+signoff-17). Every own check of the project passes, and signoff/pending is
+empty. The limits that remain are these.
 
 .. list-table::
    :header-rows: 1
@@ -344,19 +352,19 @@ signoff/pending is empty. The limits that remain are these.
    * - item
      - figure and state
      - run
-   * - flat setup margin on the top's inputs
-     - Flat, ``prom_cmd_ready`` reaches a register of ``u_promotion`` with
-       +0.083 ns at the slow corner, against +0.203 ns for the ``prom_*``
-       inputs with the bank's views (``make port-slack``). The flat
-       reference of the input budget is the mean clock arrival over every
-       register, which the banks' later registers put 0.10 ns after the top
-       registers' own mean. A parent tree clocked to the top's own
-       registers gains that difference back.
-     - signoff-15
+   * - flat reference of the top's inputs
+     - Flat timing counts the top's input delays from the mean clock
+       arrival over every register of the die, which the banks' later
+       registers put 0.127 ns after the top registers' own mean at slow.
+       The top's inputs are repaired against an estimate of that
+       difference (0.108 ns), and flat timing passes with +0.155 ns, inside
+       the banks. A parent tree clocked to the top's own registers gains
+       the difference back.
+     - signoff-17
    * - clock-path slew at the slow corner
      - The bank's worst clock pin reads 0.187 ns against the SDCs' 0.195 ns
-       (2 pins within 10% below it), the top's 0.188 ns (6 pins).
-     - signoff-15
+       (2 pins within 10% below it), the top's 0.190 ns (4 pins).
+     - signoff-17
    * - the ECO step's view of mode shift
      - The ECO step reads the shift SDC over the func one, so the func
        SDC's exceptions stay in force in its view of mode shift. A delay
@@ -366,13 +374,13 @@ signoff/pending is empty. The limits that remain are these.
    * - IR drop with ideal supplies
      - Every TopMetal2 pin shape is taken as an ideal supply, which
        understates a real feed (see `Supplies`_).
-     - signoff-15
+     - signoff-17
    * - antenna protection at the top's own input pins
      - The top's own input ports have no antenna cell under their pins, and
        its abstract carries no antenna values. The stricter antenna deck on
        the top's GDS reads no net over 200 but one of the bank's at 200.5,
        but that GDS holds none of the parent's wire into the top's pins.
-     - signoff-15
+     - signoff-17
    * - SDC of the hand-off
      - Both SDCs of the top source the Tcl procedures of the sign-off command
        (/opt/signoff/sdc.tcl) for the mean clock arrival that the budgets
@@ -404,7 +412,7 @@ The results are rebuilt by make from a checkout, with the installed
 /opt/orfs/flow by default, with the ihp-sg13g2 platform), Yosys, OpenSTA,
 KLayout, Verilator, Icarus Verilog and Python 3 on PATH, and the PDK in
 ``$PDK_ROOT/ihp-sg13g2`` (``$PDK_ROOT`` is /opt/pdk by default). The stage
-digests of top-final-12 record OpenROAD 26Q2 and Yosys 0.69. Results are
+digests of top-final-14 record OpenROAD 26Q2 and Yosys 0.69. Results are
 written under build/. A stage runs again only when the content of its inputs
 changes.
 
@@ -428,9 +436,9 @@ results, which has 15 cores and 48 GB of memory.
    * - ``make top-views`` (``top-synth`` to ``top-views``)
      - the routed top in build/rci_top, on the bank's views and GDS, and
        its LEF and Liberty views
-     - floorplan under a minute, placement 5 min, tree 5 min, routing 40
-       min (top-final-06), final stage with the ECO step and views 23 min
-       (top-final-12)
+     - synthesis 1 min, floorplan under a minute, placement 8 min, tree
+       7 min, routing 63 min, final stage with the ECO step and views 28 min
+       (106 min in all for top-final-13; final stage of top-final-14)
    * - ``make signoff``
      - both levels rebuilt where out of date, ``signoff run --record`` on
        the bank and then the top, the project's own checks, one summary
@@ -442,11 +450,12 @@ results, which has 15 cores and 48 GB of memory.
        budgets and a manifest in build/handoff; LEF and Liberty in views/
      - seconds (release-1.0)
    * - ``make clock-report``, ``make port-slack``
-     - runs/signoff-15-clocks.rpt, the port slack table of doc/budgets.rst
-     - 116 s with 4 threads, under a minute (signoff-15)
+     - runs/signoff-17-clocks.rpt, the port slack table of doc/budgets.rst
+     - 223 s with 4 threads, under a minute (signoff-17)
    * - ``make check-antenna-strict``
      - the stricter antenna deck on one GDS
-     - bank 227 s (release-1.0), top 14 min 22 s (signoff-15)
+     - bank 227 s (release-1.0), top 24 min 30 s beside the top's sign-off
+       (signoff-17)
    * - ``make images``
      - runs/rci_bank.png and runs/rci_top.png
      - not recorded

@@ -62,3 +62,7 @@ top final stage again with the inputs repaired against the die's mean clock arri
 top final stage again with a delay buffer ahead of each promotion-entry clock gate,top-final-12,rci_top,final to views,0.274,0.000,0.043,0,0,930664,46130,39bbb9b
 top sign-off alone on top-final-12 and every own check through the recipe's summary; all pass,signoff-15,rci_top,signoff (PASS 31; own checks PASS),0.161,0.000,0.045,0,0,930664,,7fb4e4b
 release runs of both levels (bank on 32117ea; top on 9e4bec5) and make handoff,release-1.0.1,both,signoff --release (bank PASS 31; top PASS 32) and handoff,0.161,0.000,0.045,0,0,,,9e4bec5
+the top rebuilt from synthesis on the repaired RTL (ab5ef25); flat timing -0.240 ns at a far clock-gate enable and scan_en 0.084 ns over its budget (checked before sign-off),top-final-13,rci_top,synth to views,0.267,0.000,0.044,0,0,930931,46408,1d234d0
+top final stage again with every far x1 clock-gate enable driver widened and scan_en's port buffer a buf_4,top-final-14,rci_top,final to views,0.412,0.000,0.040,0,0,931096,46408,03447af
+bank sign-off on the repaired RTL and bench (layout of bank-route-12),signoff-16,rci_bank,signoff (PASS 30),0.155,0.000,0.059,0,0,382388,19843,b7081a4
+top sign-off on top-final-14 and the own checks; DRC and LVS had not ended when recorded (27 checks passed),signoff-17,rci_top,signoff (27 passed; drc and lvs not ended),0.293,0.000,0.041,0,,931096,,b7081a4

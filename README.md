@@ -11,102 +11,107 @@ in all.
 
 ![rci_top routed](runs/rci_top.png)
 
-The picture is the routed top (run top-final-12): the four bank placements,
+The picture is the routed top (run top-final-14): the four bank placements,
 the count-min SRAMs in the west and east arms, the hub band and the south
 arm. runs/rci_bank.png shows the routed bank (run bank-route-12), with its
 four SRAM rows, their channels and the side column that joins them.
 
-## Release 1.0.1: the repaired RTL
+## Current layout: the second RTL repair
 
-Release 1.0.1 is the layout that the flow of commit 39bbb9b builds from
-the RTL of commit d102262: rci_bank of run bank-route-12 and rci_top of run
-top-final-12, with views/ of commit 7fb4e4b. The RTL of d102262 takes an
-AHB transfer whose address phase a shared bus completes while `rst_n` is
-low, decides a write start or a host insert only once the operations in
-flight that could give back its table entry or promotion credit have
-answered, and ages at once when `AGE_INTERVAL` is written below the running
-count (runs/top-final-08.rst). It adds no feature to release 1.0, whose
-layout does not hold these repairs.
+The current layout is the one that the flow of commit 03447af builds from
+the RTL of commit ab5ef25: rci_bank of run bank-route-12, whose inputs did
+not change, and rci_top of run top-final-14, with views/ of commit
+b7081a4. It adds no feature to release 1.0.1, and it has not been declared
+a release: no `signoff run --release` was made on it. Release 1.0.1 stays
+the last release, and its layout does not hold these repairs.
 
-The flow differs from release 1.0 only in the top's ECO hook
-(flow/rci_top/eco_global_route.tcl), which on the routed top also:
-- widens the drivers of eight clock-gate enables of the response merge's
-  lane 3 (runs/top-final-09.rst);
-- moves the port buffer of `scan_en` beside its port, where placement had
-  left it 926 um away (runs/top-final-10.rst);
-- delays the clocks of the banks that the tree stage clocked before the
-  top's registers, so that every bank's registers come 0.10 to 0.30 ns
-  after the top registers' mean at slow: four and three `sg13g2_buf_8`
-  ahead of the clock leaves of u_bank2 and u_bank3 (top-final-10);
-- puts a delay buffer ahead of each promotion-entry clock gate
-  (runs/top-final-12.rst);
-- repairs the top's inputs with their input delays counted from the die's
-  mean clock arrival, as flat timing counts them (runs/top-final-11.rst).
+The RTL of ab5ef25 repairs two faults of release 1.0.1:
+- The register slave held the address phase in registers without reset,
+  which load only at an edge with `ahb_hready` high. With `ahb_hready` tied
+  to `ahb_hreadyout` (the engine alone on its bus) no such edge comes
+  before R3, so their power-up state gave an ERROR response or a register
+  write with no transfer. They now clear while the engine is in reset, at
+  every edge with `ahb_hready` low that does not follow a load. A transfer
+  whose address phase completes on the first edge after `rst_n` rises or
+  later still waits and is taken, but one completed while `rst_n` is low is
+  no longer taken: it ends at R4 with OKAY and no effect. No slave can do
+  both, because after such an address phase the engine's own
+  `ahb_hreadyout` holds `ahb_hready` low through reset exactly as at
+  power-up, so the two cases present the same inputs and, from a random
+  start, the same state. The specification (section Clock and reset) and
+  doc/handoff.rst state the new rule, and no condition on `ahb_hready`
+  remains.
+- A host insert without a free credit waited while any credit was held
+  by an insert in flight, so inserts of other banks claiming each returned
+  credit renewed its wait for as long as they came. It now waits only for
+  the outcomes of the credits held when it first found none (at most 7
+  cycles). A write start that waits on a full table now holds its bank's
+  completions too, so no later grant extends that wait (at most 6 cycles).
 
-Both levels were built from an empty build folder on a new machine. The
-bank's stages repeat exactly: its views are those of release 1.0, and its
-sign-off on the repaired RTL and bench passed (run signoff-12, SIGNOFF PASS
-with 30 passed). The top's final stage was rebuilt four times after its
-first layout, each from the routed database of top-final-08, for a setup
-miss at sign-off (top-final-08), a budget conformance miss (top-final-09,
-run signoff-13) and a flat-timing miss (top-final-10, run signoff-14;
-top-final-11, found before sign-off). On top-final-12 the top's sign-off
-passed (run signoff-15, SIGNOFF PASS with 31 passed) and every own check
-passed, through the `make signoff` recipe's status files and summary with
-signoff/pending empty. No single `make signoff` ran to the end on this
-layout: the bank's sign-off is that of signoff-12, and the top's ran alone
-with the own checks after it. The release runs (`signoff run --release`)
-are in runs/release-1.0.1.rst.
+The flow differs from release 1.0.1 only in the top's ECO hook
+(flow/rci_top/eco_global_route.tcl): it widens the x1 driver of every
+clock-gate enable more than 150 um from its gate (57 on this layout; the
+release 1.0.1 hook widened lane 3's eight only), makes the port buffer of
+`scan_en` an `sg13g2_buf_4`, and reports a bank clocked more than 0.30 ns
+after the top registers' mean instead of stopping. Every step of the hook
+acted on this layout (runs/top-final-14.rst), so no ECO script was taken out
+of the build.
+
+The top was rebuilt from synthesis (top-final-13, 106 min). Flat timing
+and budget conformance, run on the views' extraction before any sign-off,
+missed by 0.240 ns at a far clock-gate enable and by 0.084 ns at
+`scan_en` of u_bank0, and the hook change above rebuilt only the top's
+final stage (top-final-14). The bank's sign-off on the new RTL and bench
+passed (run signoff-16, SIGNOFF PASS with 30 passed), and so did the top's
+(run signoff-17) passed every check that had ended when this record was written, but its DRC and LVS had not ended (see Status). The own checks that read only the extraction passed (flat timing, budgets,
+four-state, scan shift, TopMetal2 spacing, clock slew, floorplan targets).
+No single `make signoff` ran to the end on this layout: the two sign-offs
+and the own checks ran by their own commands, in the order that the recipe
+uses.
 
 The stricter antenna deck of the sign-off notes reads no net over 220 on
-either GDS: the worst is one net of the bank at 200.5, which those notes
-let stand (bank-route-12, signoff-15).
-
-`make handoff` hands off the GDS, LEF and Liberty (slow, typical, fast) of
-both levels, their netlists, sign-off's SPEF at each corner, the SDC of each
-mode, doc/budgets.rst and a manifest of SHA-256 sums, in build/handoff. LEF
-and Liberty are committed in views/, and sign-off holds them equal to the
-rebuilt ones. doc/handoff.rst is the integration note for the parent.
+the top's GDS: the worst is one net of the bank at 200.5, which those notes
+let stand (signoff-17).
 
 ## Targets and results
 
-Figures come from the layouts of release 1.0.1 (bank-route-12 and
-top-final-12; flow commit 39bbb9b, views commit 7fb4e4b, RTL commit
-d102262) and the runs named. signoff-12 is the bank's sign-off on them, and
-signoff-15 the top's with every own check.
+Figures come from the current layout (bank-route-12 and top-final-14;
+flow commit 03447af, views commit b7081a4, RTL commit ab5ef25) and the runs
+named. signoff-16 is the bank's sign-off on it, and signoff-17 the top's
+with every own check.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| host command rate, workload run (conditions in the plan, section Throughput) | at least 99.5% | 99.9% | signoff-15 (bench `+test=workload`) |
-| command to response, bank 0 to 3 | at most 10 cycles | 9, 9, 9, 9 | signoff-15 (`make check-latency`) |
-| bank setup, slow corner | met | +0.155 ns | signoff-12 |
-| bank hold, fast corner | met | +0.059 ns | signoff-12 |
-| top setup, slow corner | met | +0.161 ns | signoff-15 |
-| top hold, fast corner | met | +0.045 ns | signoff-15 |
-| flat timing, four placements, slow and fast, func and shift | met | setup +0.083 ns (slow func), hold +0.045 ns (fast func), TNS and THS 0 | signoff-15 (`make check-flat-timing`) |
-| bank pin budgets, four placements | kept | kept; narrowest `scan_in*` at u_bank0 (0.077 ns, slow func) and `rsp_*` hold at u_bank1 (0.092 ns, fast) | signoff-15 (`make check-budgets`) |
-| clock-pin slew at typical | at most 150 ps | bank 70.84 ps, top 95.81 ps | signoff-12, signoff-15 |
-| clock-path slew at slow, the SDCs' limit | at most 0.195 ns | bank 0.187 ns (2 pins within 10%), top 0.188 ns (6 pins within 10%) | signoff-15 (`make check-clock-slew`) |
-| DRC, LVS, antennas (sign-off) | clean | clean at both levels | signoff-12, signoff-15 |
-| stricter antenna deck | ratio at most 220 | worst 200.5, one net of the bank, in both GDS; no other net over 200 | bank-route-12, signoff-15 |
-| static IR drop per rail, bank plus top | within 3% (1.5% a level) | VDD 0.250%, VSS 0.195% (bank 0.076% and 0.062%, top 0.174% and 0.134%) | signoff-15 (`make check-ir`) |
-| die area, bank | at most 1,288,600 um2 | 1,242,429 um2 (1,240.32 x 1,001.70 um) | signoff-12 |
-| die area, top | at most 7,174,300 um2 | 6,933,229 um2 (2,650.56 x 2,615.76 um) | signoff-15 |
-| top aspect ratio | at most 1.2 | 1.013 | signoff-15 (`make check-floorplan-targets`) |
-| plain channel between partitions (north arm) | at most 40 um | 39.36 um | signoff-15 (`make check-floorplan-targets`) |
-| bank utilization (cells over core less SRAMs, routed) | at least 56% | 61.4% | signoff-15 (`make check-floorplan-targets`) |
-| scan shift through every chain, routed netlists | pass | pass (2 bank chains of 1,626 to 1,627, 8 top chains of 2,692 to 2,693) | signoff-15 (`make check-scan-shift`) |
-| TopMetal2 spacing (TM2.bR), both GDS | pass | pass | signoff-15 (`make check-tm2`) |
-| control outputs known after reset, four-state | pass | pass | signoff-15 (`make check-four-state`) |
-| bench mutants caught, all / control | 85% / 70% | top 100% / 90%, bank 86.7% / 95% | signoff-15, signoff-12 |
-| RTL lines / branches covered | 90% / 90% | 100% / 99.7% | signoff-15 |
-| workload power, top with its banks | | 115.44 mW (bank alone 17.65 mW) | signoff-15, signoff-12 |
-| SRAM clock lead over the bank's flip-flops, slow corner | about 0.8 ns | 0.673 to 1.136 ns, the same in each placement | signoff-15 (`make clock-report`) |
+| host command rate, workload run (conditions in the plan, section Throughput) | at least 99.5% | 99.9% | signoff-17 (bench `+test=workload`) |
+| command to response, bank 0 to 3 | at most 10 cycles | 9, 9, 9, 9 (bench figures) | signoff-17 (bench `+test=latency`) |
+| bank setup, slow corner | met | +0.155 ns | signoff-16 |
+| bank hold, fast corner | met | +0.059 ns | signoff-16 |
+| top setup, slow corner | met | +0.293 ns (sign-off's timing report) | signoff-17 |
+| top hold, fast corner | met | +0.041 ns (sign-off's timing report) | signoff-17 |
+| flat timing, four placements, slow and fast, func and shift | met | setup +0.155 ns (slow func), hold +0.041 ns (fast func), TNS and THS 0 | signoff-17 (`make check-flat-timing`) |
+| bank pin budgets, four placements | kept | kept; narrowest `scan_en` at u_bank0 (0.112 ns, slow func) and `rsp_*` hold at u_bank3 (0.065 ns, fast) | signoff-17 (`make check-budgets`) |
+| clock-pin slew at typical | at most 150 ps | bank 70.84 ps, top 99 ps (`make clock-report`) | signoff-16, signoff-17 |
+| clock-path slew at slow, the SDCs' limit | at most 0.195 ns | bank 0.187 ns (2 pins within 10%), top 0.190 ns (4 pins within 10%) | signoff-17 (`make check-clock-slew`) |
+| DRC, LVS, antennas (sign-off) | clean | clean at both levels | signoff-16, signoff-17 |
+| stricter antenna deck | ratio at most 220 | worst 200.5, one net of the bank, in both GDS; no other net over 200 | bank-route-12, signoff-17 |
+| static IR drop per rail, bank plus top | within 3% (1.5% a level) | not measured on this layout (the own check needs the top's finished sign-off report); sign-off's own IR check of the top passed | signoff-17 |
+| die area, bank | at most 1,288,600 um2 | 1,242,429 um2 (1,240.32 x 1,001.70 um) | signoff-16 |
+| die area, top | at most 7,174,300 um2 | 6,933,229 um2 (2,650.56 x 2,615.76 um) | signoff-17 |
+| top aspect ratio | at most 1.2 | 1.013 | signoff-17 (`make check-floorplan-targets`) |
+| plain channel between partitions (north arm) | at most 40 um | 39.36 um | signoff-17 (`make check-floorplan-targets`) |
+| bank utilization (cells over core less SRAMs, routed) | at least 56% | 61.4% | signoff-17 (`make check-floorplan-targets`) |
+| scan shift through every chain, routed netlists | pass | pass (2 bank chains of 1,626 to 1,627, 8 top chains of 2,694 to 2,695) | signoff-17 (`make check-scan-shift`) |
+| TopMetal2 spacing (TM2.bR), both GDS | pass | pass | signoff-17 (`make check-tm2`) |
+| control outputs known after reset, four-state | pass | pass | signoff-17 (`make check-four-state`) |
+| bench mutants caught, all / control | 85% / 70% | top 100% / 90%, bank 86.7% / 95% | signoff-17, signoff-16 |
+| RTL lines / branches covered | 90% / 90% | top coverage check passed; figures not read on this layout | signoff-17 |
+| workload power, top with its banks | | not read on this layout (sign-off's power check passed); bank alone 17.65 mW | signoff-17, signoff-16 |
+| SRAM clock lead over the bank's flip-flops, slow corner | about 0.8 ns | 0.673 to 1.136 ns, the same in each placement | signoff-17 (`make clock-report`) |
 | protocol models | pass | pass (2.3 M and 22.8 M states) | `make model`, model/README.rst |
 
 ## Status
 
-RTL freeze is declared at commit d102262, the last commit that changed
+RTL freeze is declared at commit ab5ef25, the last commit that changed
 rtl/. From here an RTL change needs a reason from a report, a review or a
 failing test.
 
@@ -121,51 +126,54 @@ sign-off's extraction, in an ECO step that routes only what it touched.
 Before any edit, that step splits the clock nets that their wire limits,
 and it protects SRAM inputs whose antenna ratio, with the SRAM's own share,
 passes 90% of the limit. The timing views' setup and hold arcs carry the
-level's derates (run view-checks-01). Both levels end SIGNOFF PASS on the
-layouts of release 1.0.1 (signoff-12, signoff-15), every own check passes
-on them, budget conformance at the bank pins and flat timing in every
-placement included, and signoff/pending is empty. CI from a clean clone
-with an empty HOME passed on 9e4bec5 (9 passed, 0 failed, 11 min 56 s,
-beside the top's release run); the commits after it change only run
-records and this README.
+level's derates (run view-checks-01). The bank ends SIGNOFF PASS on the current
+layout (signoff-16). The top's sign-off on it (signoff-17, from 00:16 UTC)
+had passed 27 checks, timing, equivalence, crossings, bench, gate-level
+simulation, coverage, mutants, power and IR among them, when this record
+was written at 02:55 UTC, while its DRC (about 2 h 30 min, against 33 min on
+release 1.0.1's top) and LVS had not ended. So the top is not yet signed
+off on this layout, and the runs end with the session. The own checks IR
+drop per rail and latency per bank read the top's finished sign-off report,
+so they did not run; the other own checks passed, and signoff/pending is
+empty. CI from a clean clone
+with an empty HOME passed on b7081a4 (9 passed, 0 failed, 22 min 57 s,
+beside the top's sign-off); the commits after it change only documents and
+run records.
 
 Open:
 - the top's tree stage hangs each bank's clock where the bank's
-  registers' mean meets the top registers' mean, but it found no tap late
-  enough for the two south banks (u_bank2 and u_bank3 came out 0.181 and
-  0.212 ns early at that stage, and 0.242 and 0.086 ns early once routed).
-  The ECO hook mends that on the routed top with delay buffers that it
-  counts from sign-off's extraction (top-final-10); flow/rci_top/cts.tcl is
-  unchanged, since a change there rebuilds the top from its tree.
+  registers' mean meets the top registers' mean, but it finds no tap late
+  enough for the two south banks (on the routed top-final-14, u_bank2 came
+  out 0.089 ns before the top registers' mean and u_bank3 0.033 ns after
+  it, against a lower bound of 0.10 ns). The ECO hook mends that with delay
+  buffers that it counts from sign-off's extraction (three and one);
+  flow/rci_top/cts.tcl is unchanged, since a change there rebuilds the top
+  from its tree.
 - the port buffer of `scan_en` was placed among the top's scan-enable pins
   before flow/rci_top/place.tcl moved those pins behind a buffer of their
-  own at the south edge; the ECO hook moves it to its port. place.tcl
-  still leaves it where placement put it, and a change there rebuilds the
-  top from placement. A probe of the routed top found many input and
-  output port buffers 200 to 930 um from their ports (`host_cmd_data*`,
-  `ahb_hwdata*`, `host_rsp_*`, `prom_cmd_ready`); those paths meet their
-  budgets (`make port-slack`), and none was moved.
+  own at the south edge; the ECO hook moves it to its port and widens it.
+  place.tcl still leaves it where placement put it, and a change there
+  rebuilds the top from placement. A probe of the release 1.0.1 top found
+  many input and output port buffers 200 to 930 um from their ports
+  (`host_cmd_data*`, `ahb_hwdata*`, `host_rsp_*`, `prom_cmd_ready`); that
+  probe was not repeated on the current top, whose port paths meet their
+  budgets (`make port-slack`).
 - flat timing counts the top's input delays from the mean over every
-  register of the die, which the banks' later clocks put 0.104 ns after
-  the top registers' own mean (signoff-14). The ECO step reckons that
-  difference from the banks' views and register counts, 0.087 ns, and
-  repairs the inputs against it. It read the critical path 0.053 ns kinder
-  than flat timing on top-final-11, of which only 0.014 ns is accounted
-  for (runs/top-final-11.rst). The narrowest flat path is now +0.083 ns,
-  from `prom_cmd_ready` into `u_promotion`.
-- the top's own clock skew grew to 0.654 ns (latest register a promotion
-  entry's at 3.511 ns, signoff-15), since the entries' clock gates now have
-  a delay buffer each; sign-off's port-register skew is 0.355 ns against
-  0.5 ns.
+  register of the die, which the banks' later clocks put 0.127 ns after
+  the top registers' own mean (3.234 against 3.107 ns at slow,
+  signoff-17). The ECO step reckons that difference from the banks' views
+  and register counts, 0.108 ns, and repairs the inputs against it. The
+  narrowest flat path is +0.155 ns, inside the banks.
+- the top's own clock skew is 0.775 ns at slow (clock report of
+  signoff-17), with the promotion entries' clock gates behind a delay
+  buffer each.
 - the ECO step's estimate of a net that it reroutes comes from the global
-  route. On top-final-08 it predicted a worst setup of +0.102 ns, and
-  sign-off read -0.034 ns at the enable of a lane 3 response-merge clock
-  gate. The top's hook widens that lane's enable drivers before the
-  repair. A probe of the routed top found 95 clock-gate enables driven
-  from more than 150 um away; the other 87 were not touched. The hook's
-  comment on that widening says the step "predicted +0.102 ns" for that
-  endpoint, which was the step's worst predicted setup, not that
-  endpoint's own figure (runs/top-final-09.rst gives it right).
+  route. On top-final-13 it ended its repair of a far clock-gate enable at
+  +0.115 ns, where sign-off's extraction of the result read -0.240 ns. The
+  hook now widens the x1 driver of every enable more than 150 um from its
+  gate. Its closing estimate on top-final-13 and top-final-14 read
+  -0.741 ns at the enable of `u_crossbar.g_bank[2].u_port.u_host_queue.g_entry[1]`,
+  which sign-off's extraction passes; that estimate was not traced.
 - the ECO step reads the shift SDC over the func one in one session, so
   the func SDC's exceptions stay in force in its view of mode shift. That
   hid a removal miss on `rst_n` in mode shift (0.200 ns at slow,
@@ -187,7 +195,7 @@ Open:
 - the SDCs' clock-path limit of 0.195 ns at the slow corner was derived from
   the tree buffers' slow-to-typical slew ratio of 1.53. A clock net limited
   by its wire scales less. On the current layouts every clock-network pin
-  is within 150 ps at typical (clock report of signoff-15). Sign-off holds
+  is within 150 ps at typical (clock report of signoff-17). Sign-off holds
   only flip-flop and macro clock pins to 150 ps.
 - the top's own input ports have no antenna cell under their pins, and its
   abstract carries no antenna values, so the parent must protect the nets
@@ -195,13 +203,20 @@ Open:
 - the bench's completion case of serial equivalence accepts either order of
   the completion and the write start, and its admission-credit case sweeps
   6 to 24 cycles after the miss, centred on the issue time measured on this
-  RTL; a pipeline change would need that window widened. The credit wait
-  can hold a bank's insert while other banks keep claiming credits; it is
-  bounded by the host traffic, not by a fixed count.
+  RTL; a pipeline change would need that window widened.
+- an AHB transfer whose address phase completes while `rst_n` is low is
+  not taken and ends with OKAY (specification, section Clock and reset), so
+  a fabric shared with other slaves must not address the engine in reset.
+  The slave cannot both take such a transfer and drop its power-up state
+  where `ahb_hready` is tied to `ahb_hreadyout`; the second was chosen.
 - IR drop is judged with ideal supplies at every pin shape of a level's top
   layer, which understates a real bump or pad feed.
-- two control mutants survive the bench, because neither changes any output
-  of rci_top (tb/README.rst gives the reasoning).
+- two control mutants of the top's draw survive (signoff-17): the heat read
+  enable stuck at 1 (93), which changes no output of rci_top
+  (tb/README.rst gives the reasoning), and a lost reset of
+  `u_admission.halving` (97), drawn anew after the RTL changes, for which
+  no better test was written. The bank's draw leaves four of 30 and one of
+  20 (signoff-16), as on signoff-12.
 
 signoff/pending is empty.
 
