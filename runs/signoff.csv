@@ -21,16 +21,16 @@ rci_top,bench_latency_bank0_cycles,9
 rci_top,bench_latency_bank1_cycles,9
 rci_top,bench_latency_bank2_cycles,9
 rci_top,bench_latency_bank3_cycles,9
-rci_top,cell_area_um2,930664
+rci_top,cell_area_um2,931096
 rci_top,core_area_um2,6.88815e+06
 rci_top,die_area_um2,6.93323e+06
 rci_top,excepted_endpoints,6
 rci_top,exceptions,5
-rci_top,hold_slack_ns,0.044765
+rci_top,hold_slack_ns,0.04096
 rci_top,max_delays_ns,8.51
 rci_top,period_ns,8.51
-rci_top,power_mw,115.441
-rci_top,setup_slack_ns,0.160873
-rci_top,synth_cells,39604
-rci_top,timed_endpoints,61283
-rci_top,wire_length_um,3.22543e+06
+rci_top,power_mw,115.045
+rci_top,setup_slack_ns,0.292981
+rci_top,synth_cells,39921
+rci_top,timed_endpoints,61428
+rci_top,wire_length_um,3.21421e+06
