@@ -109,7 +109,7 @@ time at the pin. The table gives the worst pin of each group (inputs: the
 arrival against the input budget; outputs: the needed delay against the
 output budget). A negative margin is an overrun.
 
-.. list-table:: Bank pin groups against their budgets, mode func (run signoff-17)
+.. list-table:: Bank pin groups against their budgets, mode func (run signoff-18)
    :header-rows: 1
 
    * - pins
@@ -229,7 +229,7 @@ output budget). A negative margin is an overrun.
      - 6.000 / 4.590 / 1.410
      - 0.000 / 0.239 / 0.239
 
-On the current top (run signoff-17) every pin of every placement is within
+On the top of release 1.0.2 (run signoff-18) every pin of every placement is within
 its budget. The narrowest margins are ``scan_en`` at ``u_bank0`` and
 ``u_bank1`` (0.112 and 0.149 ns) at the slow corner, and ``rsp_*`` hold at
 ``u_bank3`` (0.065 ns) at the fast corner. Three things set them: the
@@ -244,14 +244,15 @@ mean.
 The table is written by ``scripts/budget_table.py`` from the report of
 ``make check-budgets``. The figures of mode shift, and the full report with
 every group and placement at both corners, are in
-runs/signoff-17-budgets.rpt.
+runs/signoff-17-budgets.rpt, which signoff-18 wrote again byte for byte
+from the same extraction.
 
 View against flat
 ~~~~~~~~~~~~~~~~~
 
 The same script times the top once more with the bank's timing views, and
 compares the worst slack through each pin with the flat figure (run
-signoff-17). In mode ``func`` at the slow corner the views read setup
+signoff-18). In mode ``func`` at the slow corner the views read setup
 worse than the flat design at every group but ``scan_en``: 0.122 to
 0.311 ns at ``req_*``, 0.137 to 0.139 ns at ``scan_out*``, 0.097 to
 0.099 ns at ``scan_in*``, 0.067 to 0.108 ns at ``req_init_heat*`` and
@@ -268,11 +269,11 @@ causes that the bank's views had before their checks were derated.
 Flat, the top's input delays count from the register nearest the mean
 over every register of the die, which the banks' later clocks put
 0.127 ns after the top registers' own mean at slow (3.234 against 3.107
-ns, ``make clock-report``, run signoff-17); the top's sign-off, with the
+ns, ``make clock-report``, run signoff-18); the top's sign-off, with the
 views, counts from the top registers alone. The ECO step therefore repairs
 the top's inputs with each maximum input delay raised by its estimate of
 that difference, 0.108 ns on top-final-14. The flat design's narrowest
-setup path is +0.155 ns at slow func, inside the banks (run signoff-17).
+setup path is +0.155 ns at slow func, inside the banks (run signoff-18).
 
 Top port budgets
 ----------------
@@ -308,7 +309,7 @@ limits. Each counts from the mean clock arrival at the top's registers.
      - 4.3 / 0.0
      - 16.0
 
-.. list-table:: Worst slack of the top's port groups, mode func (``make port-slack``, run signoff-17)
+.. list-table:: Worst slack of the top's port groups, mode func (``make port-slack``, run signoff-18)
    :header-rows: 1
 
    * - ports

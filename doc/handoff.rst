@@ -10,18 +10,18 @@ for each mode (``func`` and ``shift``), which ``make handoff`` gathers in
 build/handoff with a manifest of their sizes and SHA-256 sums. Behaviour at the ports is specified in the *Fengcheng-RCI
 interface specification*, and these notes cover what the parent needs to
 place, connect, clock, reset, test and feed the block. Unless stated
-otherwise, these notes describe the current layout, built from the RTL of
+otherwise, these notes describe release 1.0.2, built from the RTL of
 commit ab5ef25: layout figures come from the routed top of run top-final-14
-and sign-off figures from runs signoff-16 (the bank) and signoff-17 (the
+and sign-off figures from runs signoff-16 (the bank) and signoff-18 (the
 top). A figure that names an earlier run (top-final-12, signoff-15 and
 before) is of an earlier layout and was not measured again.
 
 Both levels sign off: rci_bank and rci_top end SIGNOFF PASS with every own
-check passing (runs signoff-16 and signoff-17). The current layout has not
-been declared a release. The last release, 1.0.1 (runs/release-1.0.1.rst),
-has the RTL of commit d102262, whose register slave can act on its
-power-up state where ``ahb_hready`` is tied to ``ahb_hreadyout``. The open
-items are listed under `Open items and known limits`_.
+check passing (runs signoff-16 and signoff-18), and again in ``signoff run
+--release`` (runs/release-1.0.2.rst). Release 1.0.1 has the RTL of commit
+d102262, whose register slave can act on its power-up state where
+``ahb_hready`` is tied to ``ahb_hreadyout``; release 1.0.2 replaces it.
+The open items are listed under `Open items and known limits`_.
 
 Outline
 -------
@@ -179,9 +179,9 @@ bank, whose clock branch is tapped where its arrival plus the latency of the
 bank view meets the mean arrival at the top registers (flow/rci_top/cts.tcl);
 the top's ECO step then delays a bank that the tree clocked before the top's
 registers, so that each bank's registers come 0.14 to 0.26 ns after the top
-registers' mean at slow (run signoff-17).
+registers' mean at slow (run signoff-18).
 
-.. list-table:: Insertion delay, ``clk`` pin to the mean of the block's registers (``make clock-report``, run signoff-17; typical from the flow's view)
+.. list-table:: Insertion delay, ``clk`` pin to the mean of the block's registers (``make clock-report``, run signoff-18; typical from the flow's view)
    :header-rows: 1
 
    * - corner
@@ -197,9 +197,8 @@ registers' mean at slow (run signoff-17).
 Liberty view (rci_top_slow.latency, rci_top_typ.latency,
 rci_top_fast.latency). The arcs of the Liberty views already include the
 clock tree of the block. Sign-off's clocks check, which holds the
-registers on port paths within 0.5 ns of the mean at slow, passed (run
-signoff-17); its figure was not read on this layout (0.355 ns on
-signoff-15).
+registers on port paths within 0.5 ns of the mean at slow, passed with
+0.419 ns (run signoff-18).
 
 A parent tree that matches the block at one corner need not match it at
 another, because the two trees can scale differently between corners. Any
@@ -249,7 +248,7 @@ where a chain leaves, because one would open half a period late and miss the
 4.3 ns budget of ``scan_out`` in mode ``func``. The two flip-flops of the
 reset synchronizer are in no chain.
 
-.. list-table:: Scan chains (``make check-scan-shift``, run signoff-17)
+.. list-table:: Scan chains (``make check-scan-shift``, run signoff-18)
    :header-rows: 1
 
    * - chain
@@ -315,25 +314,26 @@ Sign-off's power figure is taken from the testbench's workload run
 netlist with extracted parasitics, and counts each bank at the power of the
 sign-off run of the bank.
 
-Sign-off's power and IR checks passed on the current layout (run
-signoff-17), but their figures were not read and the summed IR drop was not
-measured, because the top's sign-off report was not finished. The table
-gives the figures of release 1.0.1's layout.
+The figures below are of run signoff-18 (the top) and signoff-16 (the
+bank), with the summed drop from ``make check-ir``.
 
-.. list-table:: Power and static IR drop of release 1.0.1 (runs signoff-15, ``make check-ir``)
+.. list-table:: Power and static IR drop (runs signoff-16 and signoff-18, ``make check-ir``)
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - workload power, block with its four banks
-     - 115.44 mW
+     - 115.05 mW (SRAMs 74.47 mW, clock network 15.23 mW, leakage 0.013 mW)
      -
-   * - static IR drop on VDD, bank and top summed
-     - 0.250%
+   * - workload power of one bank, from its own run
+     - 17.65 mW
+     -
+   * - static IR drop on VDD, bank 0.076% and top 0.126% summed
+     - 0.201%
      - 3%, 1.5% a level
-   * - static IR drop on VSS, bank and top summed
-     - 0.195%
+   * - static IR drop on VSS, bank 0.062% and top 0.149% summed
+     - 0.211%
      - 3%, 1.5% a level
 
 The IR-drop figures assume ideal supplies at every TopMetal2 pin shape, as
@@ -342,8 +342,8 @@ described under `Supplies`_.
 Open items and known limits
 ---------------------------
 
-Both levels end SIGNOFF PASS on the current layout (runs signoff-16 and
-signoff-17). Every own check of the project passes, and signoff/pending is
+Both levels end SIGNOFF PASS on release 1.0.2 (runs signoff-16 and
+signoff-18). Every own check of the project passes, and signoff/pending is
 empty. The limits that remain are these.
 
 .. list-table::
@@ -360,11 +360,11 @@ empty. The limits that remain are these.
        difference (0.108 ns), and flat timing passes with +0.155 ns, inside
        the banks. A parent tree clocked to the top's own registers gains
        the difference back.
-     - signoff-17
+     - signoff-18
    * - clock-path slew at the slow corner
      - The bank's worst clock pin reads 0.187 ns against the SDCs' 0.195 ns
        (2 pins within 10% below it), the top's 0.190 ns (4 pins).
-     - signoff-17
+     - signoff-18
    * - the ECO step's view of mode shift
      - The ECO step reads the shift SDC over the func one, so the func
        SDC's exceptions stay in force in its view of mode shift. A delay
@@ -374,13 +374,13 @@ empty. The limits that remain are these.
    * - IR drop with ideal supplies
      - Every TopMetal2 pin shape is taken as an ideal supply, which
        understates a real feed (see `Supplies`_).
-     - signoff-17
+     - signoff-18
    * - antenna protection at the top's own input pins
      - The top's own input ports have no antenna cell under their pins, and
        its abstract carries no antenna values. The stricter antenna deck on
        the top's GDS reads no net over 200 but one of the bank's at 200.5,
        but that GDS holds none of the parent's wire into the top's pins.
-     - signoff-17
+     - signoff-18
    * - SDC of the hand-off
      - Both SDCs of the top source the Tcl procedures of the sign-off command
        (/opt/signoff/sdc.tcl) for the mean clock arrival that the budgets
@@ -443,14 +443,16 @@ results, which has 15 cores and 48 GB of memory.
      - both levels rebuilt where out of date, ``signoff run --record`` on
        the bank and then the top, the project's own checks, one summary
      - with no stage out of date, sign-off took 15 minutes for the bank
-       (signoff-10) and 33 for the top (signoff-15, DRC 1,951 s), on 5 jobs
-       each, and the own checks 14 minutes (signoff-15)
+       (signoff-10) and 46 for the top (signoff-18, DRC ended at 2,768 s), on 5 jobs
+       each, and the own checks 16 minutes in three sequences side by side
+       (signoff-18)
    * - ``make handoff``
      - GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, the
        budgets and a manifest in build/handoff; LEF and Liberty in views/
      - seconds (release-1.0)
    * - ``make clock-report``, ``make port-slack``
-     - runs/signoff-17-clocks.rpt, the port slack table of doc/budgets.rst
+     - runs/signoff-17-clocks.rpt (signoff-18 wrote the same report), the
+       port slack table of doc/budgets.rst
      - 223 s with 4 threads, under a minute (signoff-17)
    * - ``make check-antenna-strict``
      - the stricter antenna deck on one GDS

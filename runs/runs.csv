@@ -66,3 +66,5 @@ the top rebuilt from synthesis on the repaired RTL (ab5ef25); flat timing -0.240
 top final stage again with every far x1 clock-gate enable driver widened and scan_en's port buffer a buf_4,top-final-14,rci_top,final to views,0.412,0.000,0.040,0,0,931096,46408,03447af
 bank sign-off on the repaired RTL and bench (layout of bank-route-12),signoff-16,rci_bank,signoff (PASS 30),0.155,0.000,0.059,0,0,382388,19843,b7081a4
 top sign-off on top-final-14 and the own checks; DRC and LVS had not ended when recorded (27 checks passed),signoff-17,rci_top,signoff (27 passed; drc and lvs not ended),0.293,0.000,0.041,0,,931096,,b7081a4
+top sign-off on top-final-14 run again alone and every own check through the recipe's summary,signoff-18,rci_top,signoff (PASS 31),0.293,0.000,0.041,0,0,931096,46408,da92e0e
+release runs of both levels on 6032460 and make handoff,release-1.0.2,both,signoff --release (bank PASS 31; top PASS 32) and handoff,0.293,0.000,0.041,0,0,,,6032460

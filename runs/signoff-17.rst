@@ -70,3 +70,6 @@ The own checks::
    * - workload power (mW)
      - 115.44
      - not read (power check passed)
+
+signoff-18 ran the top's sign-off again to the end on the same layout, alone on
+the machine (runs/signoff-18.rst).

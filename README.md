@@ -16,14 +16,13 @@ the count-min SRAMs in the west and east arms, the hub band and the south
 arm. runs/rci_bank.png shows the routed bank (run bank-route-12), with its
 four SRAM rows, their channels and the side column that joins them.
 
-## Current layout: the second RTL repair
+## Release 1.0.2: the second RTL repair
 
-The current layout is the one that the flow of commit 03447af builds from
+Release 1.0.2 is the layout that the flow of commit 03447af builds from
 the RTL of commit ab5ef25: rci_bank of run bank-route-12, whose inputs did
 not change, and rci_top of run top-final-14, with views/ of commit
-b7081a4. It adds no feature to release 1.0.1, and it has not been declared
-a release: no `signoff run --release` was made on it. Release 1.0.1 stays
-the last release, and its layout does not hold these repairs.
+b7081a4. It adds no feature to release 1.0.1. Both levels end SIGNOFF PASS
+in `signoff run --release` (runs/release-1.0.2.rst).
 
 The RTL of ab5ef25 repairs two faults of release 1.0.1:
 - The register slave held the address phase in registers without reset,
@@ -63,50 +62,50 @@ missed by 0.240 ns at a far clock-gate enable and by 0.084 ns at
 `scan_en` of u_bank0, and the hook change above rebuilt only the top's
 final stage (top-final-14). The bank's sign-off on the new RTL and bench
 passed (run signoff-16, SIGNOFF PASS with 30 passed), and so did the top's
-(run signoff-17) passed every check that had ended when this record was written, but its DRC and LVS had not ended (see Status). The own checks that read only the extraction passed (flat timing, budgets,
-four-state, scan shift, TopMetal2 spacing, clock slew, floorplan targets).
-No single `make signoff` ran to the end on this layout: the two sign-offs
-and the own checks ran by their own commands, in the order that the recipe
-uses.
+(run signoff-18, SIGNOFF PASS with 31 passed). Every own check then passed
+through the recipe's status files and summary (signoff-18). No single
+`make signoff` ran to the end on this layout: the two sign-offs and the own
+checks ran by their own commands, in the order that the recipe uses.
 
 The stricter antenna deck of the sign-off notes reads no net over 220 on
 the top's GDS: the worst is one net of the bank at 200.5, which those notes
-let stand (signoff-17).
+let stand (signoff-17, on the GDS that signoff-18 signed off).
 
 ## Targets and results
 
-Figures come from the current layout (bank-route-12 and top-final-14;
-flow commit 03447af, views commit b7081a4, RTL commit ab5ef25) and the runs
-named. signoff-16 is the bank's sign-off on it, and signoff-17 the top's
-with every own check.
+Figures come from release 1.0.2 (bank-route-12 and top-final-14; flow
+commit 03447af, views commit b7081a4, RTL commit ab5ef25) and the runs
+named. signoff-16 is the bank's sign-off on it, and signoff-18 the top's
+with every own check. The top's release run (runs/release-1.0.2.rst)
+repeated signoff-18's figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| host command rate, workload run (conditions in the plan, section Throughput) | at least 99.5% | 99.9% | signoff-17 (bench `+test=workload`) |
-| command to response, bank 0 to 3 | at most 10 cycles | 9, 9, 9, 9 (bench figures) | signoff-17 (bench `+test=latency`) |
+| host command rate, workload run (conditions in the plan, section Throughput) | at least 99.5% | 99.9% | signoff-18 (bench `+test=workload`) |
+| command to response, bank 0 to 3 | at most 10 cycles | 9, 9, 9, 9 (bench figures) | signoff-18 (bench `+test=latency`, `make check-latency`) |
 | bank setup, slow corner | met | +0.155 ns | signoff-16 |
 | bank hold, fast corner | met | +0.059 ns | signoff-16 |
-| top setup, slow corner | met | +0.293 ns (sign-off's timing report) | signoff-17 |
-| top hold, fast corner | met | +0.041 ns (sign-off's timing report) | signoff-17 |
-| flat timing, four placements, slow and fast, func and shift | met | setup +0.155 ns (slow func), hold +0.041 ns (fast func), TNS and THS 0 | signoff-17 (`make check-flat-timing`) |
-| bank pin budgets, four placements | kept | kept; narrowest `scan_en` at u_bank0 (0.112 ns, slow func) and `rsp_*` hold at u_bank3 (0.065 ns, fast) | signoff-17 (`make check-budgets`) |
-| clock-pin slew at typical | at most 150 ps | bank 70.84 ps, top 99 ps (`make clock-report`) | signoff-16, signoff-17 |
-| clock-path slew at slow, the SDCs' limit | at most 0.195 ns | bank 0.187 ns (2 pins within 10%), top 0.190 ns (4 pins within 10%) | signoff-17 (`make check-clock-slew`) |
-| DRC, LVS, antennas (sign-off) | clean | clean at both levels | signoff-16, signoff-17 |
-| stricter antenna deck | ratio at most 220 | worst 200.5, one net of the bank, in both GDS; no other net over 200 | bank-route-12, signoff-17 |
-| static IR drop per rail, bank plus top | within 3% (1.5% a level) | not measured on this layout (the own check needs the top's finished sign-off report); sign-off's own IR check of the top passed | signoff-17 |
+| top setup, slow corner | met | +0.293 ns | signoff-18 |
+| top hold, fast corner | met | +0.041 ns | signoff-18 |
+| flat timing, four placements, slow and fast, func and shift | met | setup +0.155 ns (slow func), hold +0.041 ns (fast func), TNS and THS 0 | signoff-18 (`make check-flat-timing`) |
+| bank pin budgets, four placements | kept | kept; narrowest `scan_en` at u_bank0 (0.112 ns, slow func) and `rsp_*` hold at u_bank3 (0.065 ns, fast) | signoff-18 (`make check-budgets`) |
+| clock-pin slew at typical | at most 150 ps | bank 70.84 ps, top 98.86 ps | signoff-16, signoff-18 |
+| clock-path slew at slow, the SDCs' limit | at most 0.195 ns | bank 0.187 ns (2 pins within 10%), top 0.190 ns (4 pins within 10%) | signoff-18 (`make check-clock-slew`) |
+| DRC, LVS, antennas (sign-off) | clean | clean at both levels | signoff-16, signoff-18 |
+| stricter antenna deck | ratio at most 220 | worst 200.5, one net of the bank, in both GDS; no other net over 200 | bank-route-12, signoff-17 (same GDS as signoff-18) |
+| static IR drop per rail, bank plus top | within 3% (1.5% a level) | VDD 0.076% + 0.126% = 0.201%, VSS 0.062% + 0.149% = 0.211% | signoff-16, signoff-18 (`make check-ir`) |
 | die area, bank | at most 1,288,600 um2 | 1,242,429 um2 (1,240.32 x 1,001.70 um) | signoff-16 |
-| die area, top | at most 7,174,300 um2 | 6,933,229 um2 (2,650.56 x 2,615.76 um) | signoff-17 |
-| top aspect ratio | at most 1.2 | 1.013 | signoff-17 (`make check-floorplan-targets`) |
-| plain channel between partitions (north arm) | at most 40 um | 39.36 um | signoff-17 (`make check-floorplan-targets`) |
-| bank utilization (cells over core less SRAMs, routed) | at least 56% | 61.4% | signoff-17 (`make check-floorplan-targets`) |
-| scan shift through every chain, routed netlists | pass | pass (2 bank chains of 1,626 to 1,627, 8 top chains of 2,694 to 2,695) | signoff-17 (`make check-scan-shift`) |
-| TopMetal2 spacing (TM2.bR), both GDS | pass | pass | signoff-17 (`make check-tm2`) |
-| control outputs known after reset, four-state | pass | pass | signoff-17 (`make check-four-state`) |
-| bench mutants caught, all / control | 85% / 70% | top 100% / 90%, bank 86.7% / 95% | signoff-17, signoff-16 |
-| RTL lines / branches covered | 90% / 90% | top coverage check passed; figures not read on this layout | signoff-17 |
-| workload power, top with its banks | | not read on this layout (sign-off's power check passed); bank alone 17.65 mW | signoff-17, signoff-16 |
-| SRAM clock lead over the bank's flip-flops, slow corner | about 0.8 ns | 0.673 to 1.136 ns, the same in each placement | signoff-17 (`make clock-report`) |
+| die area, top | at most 7,174,300 um2 | 6,933,229 um2 (2,650.56 x 2,615.76 um) | signoff-18 |
+| top aspect ratio | at most 1.2 | 1.013 | signoff-18 (`make check-floorplan-targets`) |
+| plain channel between partitions (north arm) | at most 40 um | 39.36 um | signoff-18 (`make check-floorplan-targets`) |
+| bank utilization (cells over core less SRAMs, routed) | at least 56% | 61.4% | signoff-18 (`make check-floorplan-targets`) |
+| scan shift through every chain, routed netlists | pass | pass (2 bank chains of 1,626 to 1,627, 8 top chains of 2,694 to 2,695) | signoff-18 (`make check-scan-shift`) |
+| TopMetal2 spacing (TM2.bR), both GDS | pass | pass | signoff-18 (`make check-tm2`) |
+| control outputs known after reset, four-state | pass | pass | signoff-18 (`make check-four-state`) |
+| bench mutants caught, all / control | 85% / 70% | top 100% / 90%, bank 86.7% / 95% | signoff-18, signoff-16 |
+| RTL lines / branches covered | 90% / 90% | 100% / 99.7% (top bench) | signoff-18 |
+| workload power, top with its banks | | 115.05 mW (SRAMs 74.47 mW, clock 15.23 mW); bank alone 17.65 mW | signoff-18, signoff-16 |
+| SRAM clock lead over the bank's flip-flops, slow corner | about 0.8 ns | 0.673 to 1.136 ns, the same in each placement | signoff-18 (`make clock-report`) |
 | protocol models | pass | pass (2.3 M and 22.8 M states) | `make model`, model/README.rst |
 
 ## Status
@@ -126,19 +125,14 @@ sign-off's extraction, in an ECO step that routes only what it touched.
 Before any edit, that step splits the clock nets that their wire limits,
 and it protects SRAM inputs whose antenna ratio, with the SRAM's own share,
 passes 90% of the limit. The timing views' setup and hold arcs carry the
-level's derates (run view-checks-01). The bank ends SIGNOFF PASS on the current
-layout (signoff-16). The top's sign-off on it (signoff-17, from 00:16 UTC)
-had passed 27 checks, timing, equivalence, crossings, bench, gate-level
-simulation, coverage, mutants, power and IR among them, when this record
-was written at 02:55 UTC, while its DRC (about 2 h 30 min, against 33 min on
-release 1.0.1's top) and LVS had not ended. So the top is not yet signed
-off on this layout, and the runs end with the session. The own checks IR
-drop per rail and latency per bank read the top's finished sign-off report,
-so they did not run; the other own checks passed, and signoff/pending is
-empty. CI from a clean clone
-with an empty HOME passed on b7081a4 (9 passed, 0 failed, 22 min 57 s,
-beside the top's sign-off); the commits after it change only documents and
-run records.
+level's derates (run view-checks-01). Both levels end SIGNOFF PASS on
+release 1.0.2: the bank in signoff-16 (30 passed) and the top in
+signoff-18 (31 passed), and each again in `signoff run --release`
+(runs/release-1.0.2.rst). Every own check passes through the `make signoff`
+recipe's status files and summary (signoff-18), and signoff/pending is
+empty. CI from a clean clone with an empty HOME passed on b7081a4 (9
+passed, 0 failed, 22 min 57 s, beside a sign-off run); the commits after
+it change only documents and run records.
 
 Open:
 - the top's tree stage hangs each bank's clock where the bank's
@@ -161,11 +155,11 @@ Open:
 - flat timing counts the top's input delays from the mean over every
   register of the die, which the banks' later clocks put 0.127 ns after
   the top registers' own mean (3.234 against 3.107 ns at slow,
-  signoff-17). The ECO step reckons that difference from the banks' views
+  signoff-18). The ECO step reckons that difference from the banks' views
   and register counts, 0.108 ns, and repairs the inputs against it. The
   narrowest flat path is +0.155 ns, inside the banks.
 - the top's own clock skew is 0.775 ns at slow (clock report of
-  signoff-17), with the promotion entries' clock gates behind a delay
+  signoff-18), with the promotion entries' clock gates behind a delay
   buffer each.
 - the ECO step's estimate of a net that it reroutes comes from the global
   route. On top-final-13 it ended its repair of a far clock-gate enable at
@@ -195,7 +189,7 @@ Open:
 - the SDCs' clock-path limit of 0.195 ns at the slow corner was derived from
   the tree buffers' slow-to-typical slew ratio of 1.53. A clock net limited
   by its wire scales less. On the current layouts every clock-network pin
-  is within 150 ps at typical (clock report of signoff-17). Sign-off holds
+  is within 150 ps at typical (clock report of signoff-18). Sign-off holds
   only flip-flop and macro clock pins to 150 ps.
 - the top's own input ports have no antenna cell under their pins, and its
   abstract carries no antenna values, so the parent must protect the nets
@@ -211,12 +205,12 @@ Open:
   where `ahb_hready` is tied to `ahb_hreadyout`; the second was chosen.
 - IR drop is judged with ideal supplies at every pin shape of a level's top
   layer, which understates a real bump or pad feed.
-- two control mutants of the top's draw survive (signoff-17): the heat read
-  enable stuck at 1 (93), which changes no output of rci_top
-  (tb/README.rst gives the reasoning), and a lost reset of
-  `u_admission.halving` (97), drawn anew after the RTL changes, for which
-  no better test was written. The bank's draw leaves four of 30 and one of
-  20 (signoff-16), as on signoff-12.
+- two control mutants of the top's draw survive (signoff-18): the heat read
+  enable stuck at 1 (93) and a lost reset of `u_admission.halving` (97),
+  drawn anew after the RTL changes. Neither changes any output of rci_top,
+  by the reasoning in tb/README.rst, which sign-off's proof did not settle
+  in its time, so no test can catch them. The bank's draw leaves four of 30
+  and one of 20 (signoff-16), as on signoff-12.
 
 signoff/pending is empty.
 
