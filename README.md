@@ -56,16 +56,13 @@ after the top registers' mean instead of stopping. Every step of the hook
 acted on this layout (runs/top-final-14.rst), so no ECO script was taken out
 of the build.
 
-The top was rebuilt from synthesis (top-final-13, 106 min). Flat timing
-and budget conformance, run on the views' extraction before any sign-off,
-missed by 0.240 ns at a far clock-gate enable and by 0.084 ns at
-`scan_en` of u_bank0, and the hook change above rebuilt only the top's
-final stage (top-final-14). The bank's sign-off on the new RTL and bench
-passed (run signoff-16, SIGNOFF PASS with 30 passed), and so did the top's
-(run signoff-18, SIGNOFF PASS with 31 passed). Every own check then passed
-through the recipe's status files and summary (signoff-18). No single
-`make signoff` ran to the end on this layout: the two sign-offs and the own
-checks ran by their own commands, in the order that the recipe uses.
+The top was rebuilt from synthesis (top-final-13) and its final stage once
+more with the hook above (top-final-14); the run records give the reasons.
+The bank signs off in signoff-16 (SIGNOFF PASS, 30 passed) and the top in
+signoff-18 (SIGNOFF PASS, 31 passed), where every own check passed through
+the recipe's status files and summary. No single `make signoff` ran to the
+end on this layout: the two sign-offs and the own checks ran by their own
+commands, in the order that the recipe uses.
 
 The stricter antenna deck of the sign-off notes reads no net over 220 on
 the top's GDS: the worst is one net of the bank at 200.5, which those notes
@@ -130,9 +127,9 @@ release 1.0.2: the bank in signoff-16 (30 passed) and the top in
 signoff-18 (31 passed), and each again in `signoff run --release`
 (runs/release-1.0.2.rst). Every own check passes through the `make signoff`
 recipe's status files and summary (signoff-18), and signoff/pending is
-empty. CI from a clean clone with an empty HOME passed on b7081a4 (9
-passed, 0 failed, 22 min 57 s, beside a sign-off run); the commits after
-it change only documents and run records.
+empty. CI from a clean clone with an empty HOME passed on ae9ce93 (9
+passed, 0 failed, 13 min 0 s); the commits after it change only the
+README.
 
 Open:
 - the top's tree stage hangs each bank's clock where the bank's
